@@ -1,0 +1,436 @@
+==========================================
+Mistelbach-NI Network Interface Datasheet
+==========================================
+
+1. Overview
+===========
+
+Mistelbach-NI is the network interface of one stop of a 144-stop mesh with four
+identical planes. It sends the tile's stores over the planes and sinks the
+stores that other stops send to this stop's scratchpad. A destination stays on
+one plane while it is busy. After an idle gap it may move to a less loaded
+plane. A flush marker then goes down the old plane, and the receiver holds the
+stores that arrive on the new plane until the marker tells it that the old plane
+is empty, so that every source's stores reach the scratchpad in the order they
+were sent.
+
+The block is one level, ``mistelbach_ni``, built in ASAP7 at 1.5 GHz. Its size
+parameter is ``NUM_SLICES``, the number of receive slices (planned 4, accepted
+2 to 4). This datasheet describes the design at ``NUM_SLICES`` = 4. The ports,
+registers and all that is visible at them are specified in the companion
+document *Mistelbach-NI Interface Specification*.
+
+2. Function
+===========
+
+2.1 Transmit
+------------
+
+A store enters at the store port with a 64-byte line, 64 ECC bits and a 64-bit
+header. The interface looks up the destination in the flowlet path table, which
+gives the destination's plane, epoch and last-send time. It fills the source,
+type and epoch fields of the header and sends the 640-bit flit on the chosen
+plane on channel 0. Stores to one destination leave in the order they were
+accepted, and all of them leave on one plane until the destination switches.
+
+A destination switches to another plane when all of the following hold in the
+cycle that its store is decided:
+
+* switching is enabled (``CTRL.SWITCH_EN``),
+* the destination has been idle for at least ``IDLE_GAP`` cycles, measured
+  from its last send with a 24-bit cycle stamp,
+* the destination has no switch pending,
+* the plane with the most channel-0 credits (ties go to the current plane, then
+  to the lowest index) is not the current plane, and has at least ``MARGIN``
+  more credits than the current plane,
+* the current plane's marker queue has room.
+
+On a switch the destination's entry takes the new plane and the next epoch
+(modulo 4), its switch-pending bit is set, and its quota count starts at one
+for the switching store. A marker carrying the destination and the new epoch
+joins the marker queue of the old plane, and the store leaves at once on the
+new plane. Idle times longer than 2\ :sup:`24` cycles wrap, which can only
+make a destination look busy and skip a switch.
+
+While a switch is pending, at most ``QUOTA`` stores are sent to that
+destination. The next store waits in the decision stage, holding back the
+store port, until the acknowledgement arrives. The acknowledgement clears the
+switch-pending bit and the quota count in the cycle after it lands, whatever
+the store pipeline is doing.
+
+Each plane link sends at most one flit per cycle. An acknowledgement goes
+first, then a queued marker, then a store. A flit needs a credit of its channel.
+
+2.2 Receive
+-----------
+
+A flit is written into a free entry of its plane's buffer at the edge that ends
+the cycle in which it arrives. Channel 0 has eight entries per plane and
+channel 1 four. Every store and marker of one source goes to slice ``source mod
+NUM_SLICES``, and within the slice the source has the tracker index ``source
+div NUM_SLICES``.
+
+Each cycle a one-pass match pairs slices with planes. Every slice requests, from
+every plane, the oldest entry for it. Each plane grants one requesting slice in
+rotating order, and each slice accepts one granting plane in rotating order. A
+slice may take any entry of a plane's buffer, not only the head, so a waiting
+entry blocks no other slice. Order is kept because a slice takes the entries
+of one source oldest first. A slice takes part in the match only when its
+admission rule (section 3.3) holds.
+
+The slice reads the source's tracker entry and decides:
+
+.. table:: Receive decision per source state
+
+   ============ ========================== =====================================
+   State        Flit                       Action
+   ============ ========================== =====================================
+   pass         store, accepted epoch      written to the scratchpad
+   pass         store, next epoch          held, state becomes holding
+   pass         marker, next epoch         epoch advances, acknowledgement sent
+   holding      store, accepted epoch      written to the scratchpad
+   holding      store, next epoch          held behind the lines already held
+   holding      marker, next epoch         epoch advances, state draining
+   draining     store, accepted epoch      held, joins the tail of the drain
+   any          any other epoch            protocol error (section 2.4)
+   ============ ========================== =====================================
+
+A draining source's held lines are released in the order they were written.
+When the last line has been read, the state returns to pass and one
+acknowledgement is queued for the source. A source never has lines of two
+epochs held, because its sender does not switch again before the
+acknowledgement.
+
+2.3 Hold buffer
+---------------
+
+Each slice holds up to 128 lines of 640 bits. Each source of the slice owns a
+region of ``QUOTA`` lines at ``index * QUOTA``, so the buffer never refuses a
+line and channel 0 never waits for a missing marker.
+
+.. table:: Quota by slice count
+
+   ========== =================== =======
+   Slices     Sources per slice   QUOTA
+   ========== =================== =======
+   4          36                  3
+   3          48                  2
+   2          72                  1
+   ========== =================== =======
+
+The region fills from offset 0 when holding starts and is read from offset 0
+when draining starts. It cannot wrap, because at most ``QUOTA`` next-epoch
+stores are sent before the acknowledgement. A store beyond the region is a
+protocol error and is written to the scratchpad with its error flag.
+
+2.4 Protocol errors
+-------------------
+
+Errors are counted in ``RX_ERRORS`` and ``ACK_ERRORS`` and never stop traffic.
+
+.. table:: Protocol errors
+
+   ================================================== =========================================
+   Case                                               Handling
+   ================================================== =========================================
+   store on channel 0 with an epoch other than the    written with ``sp<k>_error`` set, state
+   accepted or the next                               unchanged
+   store with next epoch while draining               written with ``sp<k>_error`` set
+   store beyond its source's region                   written with ``sp<k>_error`` set
+   flit on channel 0 of type acknowledgement or       taken as a store, written with
+   reserved, or with a destination not this stop      ``sp<k>_error`` set
+   marker with an epoch other than the next           dropped, no acknowledgement
+   marker while draining                              dropped, no acknowledgement
+   flit on channel 1 that is not an acknowledgement   dropped, counted in ``ACK_ERRORS``
+   acknowledgement for a destination with no switch   ignored, counted in ``ACK_ERRORS``
+   pending
+   ================================================== =========================================
+
+3. Pipelines
+============
+
+3.1 Receive
+-----------
+
+The receive pipeline has four stages. A passing store reaches the scratchpad
+port four cycles after it is presented at the plane port, against the limit of
+five.
+
+.. table:: Receive stages
+
+   ======= =====================================================================
+   Stage   Work
+   ======= =====================================================================
+   R0      the flit is written into a plane buffer entry, whose header fields
+           also enter the per-slice order queues of the plane
+   R1      match, tracker read address, channel-0 credit returned for the entry
+   R2      tracker data with bypass decides pass, hold or marker; the crossbar
+           moves the flit into the slice register
+   R3      a passing store goes to the output register, a held one into the
+           hold buffer; the tracker update is written
+   ======= =====================================================================
+
+The tracker has one writer, the R2 decision, and its update is written to the
+macro one cycle later in R3. A read in R1 therefore misses the two newest
+updates, and R2 takes the entry from those updates when the source matches.
+This closes the one-cycle loop: a store in R2 in the cycle after its source's
+marker sees the new epoch.
+
+Each source's count of written lines is kept in flops beside the tracker,
+because the release engine needs it for a queued source without a second read
+port on the macro. The tracker macro keeps the accepted epoch and the state.
+
+3.2 Release engine
+------------------
+
+Each slice has one release engine and a set of drain-pending bits, one for
+each of its sources. A marker that starts a drain sets the source's bit. When
+the engine is free it takes the lowest pending source. While it has a line to
+read it takes the slice's admission slot ahead of the match, presents the
+hold-buffer read in the next cycle, and the line reaches the output register
+one cycle later. The engine reads a line only when that line was counted in the
+cycle of the admission, which places the read at least one cycle after the
+line's write, because a read and a write of one address at the same edge
+return unknown data.
+
+The slot that reads a source's last line also writes its tracker entry back to
+pass and queues its acknowledgement. A store of that source decided in the
+same R2 slot is not possible, because the slot belongs to the engine.
+
+A marker's first line reaches the scratchpad port six cycles after the marker
+was presented at its plane port, against the limit of seven. This is one cycle
+more than the plan's estimate, because the engine waits for the next admission
+slot rather than sharing the marker's own slot, which keeps one admission rule
+for the output stage.
+
+3.3 Output stage and admission
+------------------------------
+
+``sp<k>_ready`` is a grant registered at the pin. Ready high in cycle t lets
+the block present one store in cycle t+2. Each output stage has an output
+register and a two-entry skid buffer. A store that reaches the stage without a
+grant waits in the skid buffer, and the skid buffer drains first.
+
+A slice is admitted to the match, or its engine to a read, in cycle t only if
+its skid buffer is empty, its registered grant is high and its acknowledgement
+queue has room for two entries, and table initialization has ended. At most
+three stores are then on their way to the output stage, and the output
+register and two skid entries hold all three whatever the grant does. With the
+grant held high, a slice is admitted every cycle.
+
+3.4 Transmit
+------------
+
+.. table:: Transmit stages
+
+   ======= =====================================================================
+   Stage   Work
+   ======= =====================================================================
+   S0      the store is written into the input register (two entries)
+   S1      path table read for the destination
+   S2      decision with bypass of the newest table updates, switch-pending and
+           quota flops, credits and margin; the flit is written to the plane's
+           output register and the table update is registered
+   S3      the table update is written to the macro
+   ======= =====================================================================
+
+``st_ready`` comes straight from a register. It is high when the input
+register could take a store even if the decision stage stalls, so a store
+accepted while ready is high is never lost. A store waits in S2 while its
+plane has no channel-0 credit, while the plane's output register is taken by an
+acknowledgement or a marker, or while its destination has used its quota.
+
+4. Memories
+===========
+
+All 46 macros are ``fakeregfile_128x64`` (128 words of 64 bits, one read and
+one write port), reached through the project's wrapper. The kit ships no usable
+behavioural model, so the project has its own with the LEF's pin names. It
+returns unknown data for a read of the address written at the same edge.
+
+.. table:: Macro use
+
+   ================= ======= =============================================================
+   Use               Macros  Organization
+   ================= ======= =============================================================
+   Path table        2       256 destinations, bank = destination bit 0; plane [1:0],
+                             epoch [3:2], last-send stamp [27:4]
+   Trackers          4       one per slice, index = source div 4; epoch [1:0],
+                             state [3:2] (0 pass, 1 holding, 2 draining)
+   Hold buffers      40      ten per slice, macro g holds flit bits 64g+63 to 64g
+   ================= ======= =============================================================
+
+After every mesh reset a sequencer writes all 128 words of the path table and
+tracker macros in 128 cycles. A path table entry starts on plane ``destination
+mod 4`` with epoch 0 and stamp 0, and a tracker entry starts in pass with epoch
+0. The macros have only a typical timing view, so their timing carries a 10%
+derate and every figure that rests on them is an estimate. Read data comes
+218 ps after the clock, and inputs need 50 ps of setup and hold.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ======== ========== ============ ===========================================
+   Clock    Port       Period       Domain
+   ======== ========== ============ ===========================================
+   clk      ``clk``    666.7 ps     everything except configuration
+   hclk     ``hclk``   2.5 ns       AHB-Lite slave and configuration registers
+   ======== ========== ============ ===========================================
+
+The clocks are asynchronous. Configuration crosses to clk as a snapshot under a
+toggle handshake. The hclk side copies the four configuration registers into a
+holding register, flips its request toggle, and changes the holding register
+only after the clk side has returned the toggle. The clk side passes the
+request toggle through a two-stage synchronizer and two further stages before
+it may capture, so the synchronized configuration reset level, which takes only
+the two synchronizer stages, is always seen first. Status returns the same way.
+
+5.2 Resets
+----------
+
+``rst_n`` resets every stop and router of the mesh at once, and ``hresetn``
+every slave of the configuration fabric. Both are asserted asynchronously and
+released synchronously to their clock by the chip's reset controller, so the
+block times them at the pin and every flop takes them synchronously. A reset
+must be held for at least four cycles of its clock.
+
+.. table:: Reset behaviour
+
+   ===================== =========================================================
+   Reset                 Effect
+   ===================== =========================================================
+   ``rst_n`` alone       Clears all mesh-domain state. Credit counters restart at
+                         the peer's depth (8 for channel 0, 4 for channel 1), so no
+                         credit is exchanged. The tables are initialized in 128
+                         cycles and the clk side requests a fresh configuration
+                         snapshot. ``st_ready`` rises once both are done. Flits that
+                         arrive meanwhile wait in the plane buffers. The
+                         configuration registers keep their values.
+   ``hresetn`` alone     Restores the register defaults and clears the hclk side of
+                         both handshakes. The clk side keeps its last snapshot and
+                         traffic goes on, because it ignores the request toggle while
+                         the synchronized reset level is low and realigns to the
+                         toggle when the level rises. Status counters keep counting.
+   both                  Both of the above. ``st_ready`` rises after the snapshot of
+                         the register defaults arrives.
+   ===================== =========================================================
+
+No port accepts a transfer while the logic behind it is in reset. A transfer in
+the first cycle after a reset ends is accepted: a flit on a plane link, a
+credit, a scratchpad grant and an AHB-Lite address phase.
+
+5.3 Modes
+---------
+
+In ``func`` both clocks run at their own period. In ``shift`` both run at
+100 MHz, ``scan_en`` is high and every clock gate is open through its test
+enable. There are 80 chains of at most 600 flops. Chain 79 carries the hclk
+flops and the others the clk flops, so no chain mixes the domains. The scan
+flops have only an inverted output, so a chain may invert its data.
+
+6. Clocking and power
+=====================
+
+The idle limit, standard-cell power with no traffic at most 15% of full load,
+needs the clock stopped near the root. Nine branch gates sit at the root.
+
+.. table:: Branch clock gates
+
+   ================= ============================ ===============================================
+   Gate              Branch                       Enable terms (registered one cycle ahead)
+   ================= ============================ ===============================================
+   plane p (4)       ``rx_link`` p, ``tx_link`` p a flit arriving, a non-empty buffer, credits to
+                                                  return, a queued marker or acknowledgement, a
+                                                  store in S1 or S2, reset, initialization
+   slice k (4)       ``rx_slice`` k               an entry for the slice in any plane buffer, a
+                                                  store in R1 to R3, a non-empty skid buffer or
+                                                  output register, a busy or pending engine, a
+                                                  queued acknowledgement, reset, initialization
+   transmit          ``tx_path``, ``ack_queue``   a store arriving or in S0 to S3, an
+                                                  acknowledgement arriving or landed, a slice
+                                                  acknowledgement, reset, initialization
+   ================= ============================ ===============================================
+
+Every event that changes a register of a branch appears in its enable, and
+every unit on a branch asserts, at every edge, that no register of it would
+have changed while its enable was low. Registers written from a port in the
+cycle of the event sit on local gates enabled by that port or on the free
+clock: the plane buffer entries (``pl<p>_rx_valid``), the store input register
+(``st_valid``), the transmit credit counters (``pl<p>_tx_credit``) and the
+scratchpad grant registers. The enable registers, the cycle stamp and the order
+queues of the plane buffers run on the free clock. Leaf gates below the
+branches are inferred by synthesis.
+
+7. Flowlet switch cost and margin
+=================================
+
+After a switch the sender may send ``QUOTA`` stores to the destination before it
+waits for the acknowledgement. The acknowledgement returns after the marker has
+crossed the old plane behind its earlier stores, the receiver has drained the
+held lines, and the acknowledgement has crossed back on channel 1. At one hop
+with idle planes this is about 4 transmit cycles, 2 link cycles, 4 receive
+cycles, 3 drain cycles and 5 cycles for the acknowledgement, or about 18
+cycles, of which ``QUOTA`` are covered by stores. A tile that keeps sending to
+one destination therefore loses about 15 store-port cycles per switch. The
+default ``MARGIN`` of 4 credits out of 8 and the default ``IDLE_GAP`` of 256
+cycles keep switches rare under steady load.
+
+8. Floorplan
+============
+
+The datapath is bit-sliced. Ten data columns each own one 64-bit group of the
+flit for every plane and every slice. A control column near the middle of
+revision B's width holds the trackers, the path table, the match arbiters, the
+transmit decision and the clock root with the branch gates. The header column
+sits beside it.
+
+.. table:: Bands, north to south
+
+   ============== =========== ===================================================
+   Band           Height      Contents
+   ============== =========== ===================================================
+   link           about 50 um plane buffers and transmit output registers of the
+                              column's bits, under their pins
+   macro          67.2 um     the column's four hold macros as two facing pairs,
+                              with slice registers and crossbar between them
+   output         about 15 um output registers and skid buffers, above their pins
+   ============== =========== ===================================================
+
+Plane-link pins lie on the north edge by column, on M3, M5 and M7. The
+scratchpad ports lie south in the same column order, the store port and scan
+west, and the AHB-Lite port east. North, south and west pins lie inside
+revision B's width, so revision B keeps their coordinates. The power grid runs
+from the M1 rails to M7 straps, which are the block's supply pins. M8 and M9
+belong to the top.
+
+9. Budgets
+==========
+
+.. table:: Budgets
+
+   =============================== ================================================
+   Budget                          Figure
+   =============================== ================================================
+   Stage at SS                     666.7 ps less 20 ps uncertainty and 5% OCV; a
+                                   macro read leaves about 380 ps of logic
+   Receive latency                 4 cycles passing (limit 5), 6 cycles to a
+                                   marker's first line (limit 7)
+   Throughput                      4 stores per cycle received (384 GB/s), 1 per
+                                   cycle sent (96 GB/s)
+   Plane buffer                    8 channel-0 entries: the credit loop of 4 cycles
+                                   plus 4 entries of queueing
+   Credit loop                     a flit presented in cycle t frees its entry in
+                                   R1 (t+1), the credit leaves in t+2, and the
+                                   router's next flit can arrive in t+4
+   Flops                           about 37,000 (plane buffers 20,480)
+   =============================== ================================================
+
+The router's credit turnaround is two cycles: a credit presented in cycle c lets
+the router present a new flit in cycle c+2 at the earliest. The credit loop is
+then four cycles, so four entries keep a plane at full rate and the other four
+absorb the cycles in which two planes offer entries to one slice.
