@@ -179,8 +179,9 @@ are cleared by ``rst_n`` and by nothing else.
    a marker on the old plane and a next-epoch store on   the store is held until the marker has been decided,
    the new plane, in one cycle or in either order        whatever order the slice takes them in
    a store of a source in the cycle after its marker     the store sees the marker's new epoch
-   a draining source's store in the cycle its last held  the store is held, the drain goes on with it, and the
-   line is read                                          acknowledgement follows its release
+   a draining source's store near the cycle its last     decided before the engine's last-line slot, it is held
+   held line is read                                     and the drain goes on with it; decided after, it passes
+                                                         and the acknowledgement has already been queued
    markers of two sources of one slice during a drain    the second drain starts when the first ends
    a hold in one source and a release in another         both in their cycles; hold writes and release reads
                                                          never meet on one line

@@ -176,26 +176,36 @@ updates, and R2 takes the entry from those updates when the source matches.
 This closes the one-cycle loop: a store in R2 in the cycle after its source's
 marker sees the new epoch.
 
-Each source's count of written lines is kept in flops beside the tracker,
+Each source's count of held lines is kept in flops beside the tracker,
 because the release engine needs it for a queued source without a second read
-port on the macro. The tracker macro keeps the accepted epoch and the state.
+port on the macro. A line is counted at the edge that ends its R2 decision, one
+edge before its hold-buffer write. The tracker macro keeps the accepted epoch
+and the state. An acknowledgement is queued at the edge that ends the R2 slot
+that decides it.
 
 3.2 Release engine
 ------------------
 
 Each slice has one release engine and a set of drain-pending bits, one for
 each of its sources. A marker that starts a drain sets the source's bit. When
-the engine is free it takes the lowest pending source. While it has a line to
-read it takes the slice's admission slot ahead of the match, presents the
-hold-buffer read in the next cycle, and the line reaches the output register
-one cycle later. The engine reads a line only when that line was counted in the
-cycle of the admission, which places the read at least one cycle after the
-line's write, because a read and a write of one address at the same edge
-return unknown data.
+the engine is free it takes the lowest pending source. While it has a counted
+line that it has not read, it takes the slice's admission slot in R1 ahead of
+the match. The slot presents the source's tracker read in R1, like a matched
+flit, and in R2 it presents the hold-buffer read and takes the tracker entry
+through the same bypass. The line reaches the output register one cycle later.
+Because the line was counted by the cycle of the admission, its hold-buffer
+write lies at least one edge before the read, and a read and a write of one
+address never meet at one edge.
 
-The slot that reads a source's last line also writes its tracker entry back to
-pass and queues its acknowledgement. A store of that source decided in the
-same R2 slot is not possible, because the slot belongs to the engine.
+In its R2 slot the engine decides whether its line is the last one, which is
+the case when the line's offset plus one equals the source's count in that
+cycle. That slot then writes the tracker entry back to pass with the entry's
+epoch and queues the acknowledgement. A store of the source decided in R2
+before that slot joins the tail and raises the count, so the drain goes on. A
+store decided after it sees pass through the bypass and passes. A store of the
+source cannot be decided in the same R2 slot, because the slot belongs to the
+engine. The lowest pending source is served first, so with many switching
+sources in one slice the highest can wait for several drains.
 
 A marker's first line reaches the scratchpad port six cycles after the marker
 was presented at its plane port, against the limit of seven. This is one cycle
