@@ -160,8 +160,8 @@ read-only register is ignored. During ``hresetn`` every transfer is ignored.
 The RW registers reach the mesh domain as one snapshot under the toggle
 handshake, at most 16 hclk cycles after the write's data phase. A write made
 while a snapshot is on its way is taken by the next snapshot, and the mesh
-domain never sees a mixture of two writes. The mesh domain uses a snapshot from
-the cycle after it arrives. The counters and ``MESH_READY`` return by a second
+domain never sees a mixture of two writes. Every decision made from the
+second cycle after a snapshot arrives uses it. The counters and ``MESH_READY`` return by a second
 handshake that repeats continuously, and a read shows them as they were at most
 32 hclk cycles earlier. The counters
 are cleared by ``rst_n`` and by nothing else.

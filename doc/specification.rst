@@ -127,6 +127,8 @@ protocol error and is written to the scratchpad with its error flag.
 -------------------
 
 Errors are counted in ``RX_ERRORS`` and ``ACK_ERRORS`` and never stop traffic.
+A store written with its error flag leaves at once, so its place among lines
+still held for its source is free.
 
 .. table:: Protocol errors
 
@@ -139,6 +141,8 @@ Errors are counted in ``RX_ERRORS`` and ``ACK_ERRORS`` and never stop traffic.
    store beyond its source's region                   written with ``sp<k>_error`` set
    flit on channel 0 of type acknowledgement or       taken as a store, written with
    reserved, or with a destination not this stop      ``sp<k>_error`` set
+   store or marker from a source number of 144 or     written with ``sp<k>_error`` set, state
+   more                                               unchanged
    marker with an epoch other than the next           dropped, no acknowledgement
    marker while draining                              dropped, no acknowledgement
    flit on channel 1 that is not an acknowledgement   dropped, counted in ``ACK_ERRORS``
@@ -204,7 +208,10 @@ epoch and queues the acknowledgement. A store of the source decided in R2
 before that slot joins the tail and raises the count, so the drain goes on. A
 store decided after it sees pass through the bypass and passes. A store of the
 source cannot be decided in the same R2 slot, because the slot belongs to the
-engine. The lowest pending source is served first, so with many switching
+engine. While the engine has a line to read it takes every admission slot,
+so the slice takes no other flit during a drain, and a marker of another
+source waits in its plane buffer until the drain's last slot. The lowest
+pending source is served first, so with many switching
 sources in one slice the highest can wait for several drains.
 
 A marker's first line reaches the scratchpad port six cycles after the marker
@@ -236,19 +243,30 @@ grant held high, a slice is admitted every cycle.
    ======= =====================================================================
    Stage   Work
    ======= =====================================================================
-   S0      the store is written into the input register (two entries)
+   S0      the store is written into one of four store slots
    S1      path table read for the destination
-   S2      decision with bypass of the newest table updates, switch-pending and
-           quota flops, credits and margin; the flit is written to the plane's
-           output register and the table update is registered
-   S3      the table update is written to the macro
+   S2      table data, with the two newest table updates bypassed, is
+           registered, and the idle compare is made for the next cycle
+   S3      decision from registers: switch-pending and quota flops, credits and
+           margin; the flit is written to the plane's output register and the
+           table update is registered
+   S4      the table update is written to the macro
    ======= =====================================================================
 
-``st_ready`` comes straight from a register. It is high when the input
-register could take a store even if the decision stage stalls, so a store
-accepted while ready is high is never lost. A store waits in S2 while its
-plane has no channel-0 credit, while the plane's output register is taken by an
-acknowledgement or a marker, or while its destination has used its quota.
+The decision was split over S2 and S3 because one stage from the macro's read
+data to the 256 switch-pending flops missed the clock by about 300 ps in a trial
+synthesis. A store therefore leaves on its plane four cycles after it is taken.
+The stages point into the four store slots, so a stall moves no data. The idle
+compare is repeated in every cycle that a store waits, so it holds for the
+cycle of the decision.
+
+``st_ready`` comes straight from a register. It is high when a slot would be
+free even if the decision stage stalls, so a store taken while ready is high is
+never lost. A store waits in S3 while its plane has no channel-0 credit, while
+the plane's output register is taken by an acknowledgement or a queued marker,
+or while its destination has used its quota. A queued marker holds back the
+stores of its plane until it has left. Two acknowledgements for one destination
+in one cycle count one error.
 
 4. Memories
 ===========
@@ -267,7 +285,9 @@ returns unknown data for a read of the address written at the same edge.
                              epoch [3:2], last-send stamp [27:4]
    Trackers          4       one per slice, index = source div 4; epoch [1:0],
                              state [3:2] (0 pass, 1 holding, 2 draining)
-   Hold buffers      40      ten per slice, macro g holds flit bits 64g+63 to 64g
+   Hold buffers      40      ten per slice, macro g holds flit bits 64g+63 to 64g;
+                             header bits 19:0 are written as zero, because the
+                             scratchpad port does not need them
    ================= ======= =============================================================
 
 After every mesh reset a sequencer writes all 128 words of the path table and
@@ -383,10 +403,10 @@ After a switch the sender may send ``QUOTA`` stores to the destination before it
 waits for the acknowledgement. The acknowledgement returns after the marker has
 crossed the old plane behind its earlier stores, the receiver has drained the
 held lines, and the acknowledgement has crossed back on channel 1. At one hop
-with idle planes this is about 4 transmit cycles, 2 link cycles, 4 receive
-cycles, 3 drain cycles and 5 cycles for the acknowledgement, or about 18
+with idle planes this is about 5 transmit cycles, 2 link cycles, 4 receive
+cycles, 3 drain cycles and 5 cycles for the acknowledgement, or about 19
 cycles, of which ``QUOTA`` are covered by stores. A tile that keeps sending to
-one destination therefore loses about 15 store-port cycles per switch. The
+one destination therefore loses about 16 store-port cycles per switch. The
 default ``MARGIN`` of 4 credits out of 8 and the default ``IDLE_GAP`` of 256
 cycles keep switches rare under steady load.
 
