@@ -49,14 +49,27 @@
   "bench": {
     "top": "mistelbach_ni_tb",
     "files": [
+      "tb/mni_reference_model.sv",
+      "tb/mni_tb_agents.sv",
+      "tb/mni_tb_ahb_master.sv",
       "tb/mistelbach_ni_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=switch",
+      "+test=epoch_loop",
+      "+test=drain_queue",
+      "+test=mesh_reset",
+      "+test=cfg_reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=idle",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mni_reference_model.sv",

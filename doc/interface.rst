@@ -80,8 +80,8 @@ layout as the flit header.
 
 The interface ignores ``st_header[19:8]``. A marker carries the new epoch, and
 an acknowledgement carries the acknowledged epoch with its source set to the
-stop that sends it. Markers and acknowledgements carry no line, and their line
-bits are zero.
+stop that sends it. Markers and acknowledgements carry no line, and their line,
+ECC, line address and store tag bits are zero.
 
 3. Plane links
 ==============

@@ -65,7 +65,9 @@ first, then a queued marker, then a store. A flit needs a credit of its channel.
 -----------
 
 A flit is written into a free entry of its plane's buffer at the edge that ends
-the cycle in which it arrives. Channel 0 has eight entries per plane and
+the cycle in which it arrives. Its destination is compared with the stop number
+when the entry is matched, and no entry is matched before the first
+configuration snapshot after a mesh reset. Channel 0 has eight entries per plane and
 channel 1 four. Every store and marker of one source goes to slice ``source mod
 NUM_SLICES``, and within the slice the source has the tracker index ``source
 div NUM_SLICES``.
@@ -139,8 +141,9 @@ still held for its source is free.
    accepted or the next                               unchanged
    store with next epoch while draining               written with ``sp<k>_error`` set
    store beyond its source's region                   written with ``sp<k>_error`` set
-   flit on channel 0 of type acknowledgement or       taken as a store, written with
-   reserved, or with a destination not this stop      ``sp<k>_error`` set
+   flit on channel 0 of type acknowledgement or       taken as a store and written at once
+   reserved, or with a destination not this stop      with ``sp<k>_error`` set, whatever its
+                                                      epoch, state unchanged
    store or marker from a source number of 144 or     written with ``sp<k>_error`` set, state
    more                                               unchanged
    marker with an epoch other than the next           dropped, no acknowledgement
@@ -265,8 +268,13 @@ free even if the decision stage stalls, so a store taken while ready is high is
 never lost. A store waits in S3 while its plane has no channel-0 credit, while
 the plane's output register is taken by an acknowledgement or a queued marker,
 or while its destination has used its quota. A queued marker holds back the
-stores of its plane until it has left. Two acknowledgements for one destination
-in one cycle count one error.
+stores of its plane until it has left.
+
+An acknowledgement presented at a plane port in cycle a takes effect at the
+edge that ends cycle a+1. A decision in cycle a+1 still sees the switch
+pending, and the acknowledgement is applied before that decision's own update.
+Of two acknowledgements for one destination in one cycle, one clears a pending
+switch and the other counts as an error. With no switch pending both count.
 
 4. Memories
 ===========

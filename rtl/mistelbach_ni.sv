@@ -318,6 +318,7 @@ module mistelbach_ni
   // ==========================================================================
 
   logic [NUM_SLICES-1:0]                  slice_open;
+  logic [NUM_SLICES-1:0]                  slice_admit;
   logic [NUM_SLICES-1:0]                  r1_valid;
   logic [NUM_SLICES-1:0][6:0]             r1_index;
   logic [NUM_SLICES-1:0]                  r2_valid;
@@ -327,6 +328,10 @@ module mistelbach_ni
   logic [NUM_SLICES-1:0]                  r2_error;
   logic [NUM_SLICES-1:0][FLIT_BITS-1:0]   r2_flit;
   logic [NUM_SLICES-1:0]                  slice_pending;
+
+  // Flits wait in the plane buffers until the first snapshot after a mesh
+  // reset has brought the stop number.
+  assign slice_admit = slice_open & {NUM_SLICES{cfg_ready}};
 
   rx_steer #(
     .NUM_SLICES (NUM_SLICES)
@@ -341,7 +346,7 @@ module mistelbach_ni
     .head_marker   (head_marker),
     .head_error    (head_error),
     .landing       (landing),
-    .slice_open    (slice_open),
+    .slice_open    (slice_admit),
     .pop           (pop),
     .r1_valid      (r1_valid),
     .r1_index      (r1_index),

@@ -50,19 +50,17 @@ module rx_link
   // Presented flit
   // ==========================================================================
 
-  logic [7:0]             rx_dest;
   logic [7:0]             rx_source;
   logic [1:0]             rx_type;
   logic [7:0]             rx_slice;
   logic                   rx_marker;
-  logic                   rx_error;
+  logic                   rx_type_error;
 
-  assign rx_dest   = rx_flit[HEADER_LSB + HDR_DEST_LSB   +: 8];
   assign rx_source = rx_flit[HEADER_LSB + HDR_SOURCE_LSB +: 8];
   assign rx_type   = rx_flit[HEADER_LSB + HDR_TYPE_LSB   +: 2];
   assign rx_slice  = rx_source % SLICE_COUNT;
   assign rx_marker = rx_type == TYPE_MARKER;
-  assign rx_error  = (rx_type != TYPE_STORE && rx_type != TYPE_MARKER) || rx_dest != cfg_stop_id;
+  assign rx_type_error = (rx_type != TYPE_STORE) && (rx_type != TYPE_MARKER);
 
   // ==========================================================================
   // Channel 0 entries
@@ -120,7 +118,7 @@ module rx_link
     logic                   entry_clk;
     logic [FLIT_BITS-1:0]   flit_q;
     logic                   marker_q;
-    logic                   error_q;
+    logic                   type_error_q;
 
     mni_clock_gate u_entry_gate (
       .clk         (clk),
@@ -132,14 +130,16 @@ module rx_link
     always_ff @(posedge entry_clk) begin
       flit_q   <= rx_flit;
       marker_q <= rx_marker;
-      error_q  <= rx_error;
+      type_error_q <= rx_type_error;
     end
 
     assign entry_flit[e]   = flit_q;
     assign entry_source[e] = flit_q[HEADER_LSB + HDR_SOURCE_LSB +: 8];
     assign entry_epoch[e]  = flit_q[HEADER_LSB + HDR_EPOCH_LSB  +: 2];
     assign entry_marker[e] = marker_q;
-    assign entry_error[e]  = error_q;
+    // The destination is compared with the stop number in use when the entry
+    // is matched, because a flit may land before the first snapshot.
+    assign entry_error[e]  = type_error_q || (flit_q[HEADER_LSB + HDR_DEST_LSB +: 8] != cfg_stop_id);
   end
 
   // ==========================================================================
