@@ -399,7 +399,8 @@ every unit on a branch asserts, at every edge, that no register of it would
 have changed while its enable was low. Registers written from a port in the
 cycle of the event sit on local gates enabled by that port or on the free
 clock: the plane buffer entries (``pl<p>_rx_valid``), the store input register
-(``st_valid``), the transmit credit counters (``pl<p>_tx_credit``) and the
+(``st_valid``, one gate for each store slot and 64-bit group, so that
+every gate sits near its flops in the tree), the transmit credit counters (``pl<p>_tx_credit``) and the
 scratchpad grant registers. The enable registers, the cycle stamp and the order
 queues of the plane buffers run on the free clock. Leaf gates below the
 branches are inferred by synthesis.

@@ -59,6 +59,7 @@ module tx_path
   localparam int SLOTS      = 4;
   localparam int LINE_BITS  = DATA_BITS + ECC_BITS;
   localparam int UPPER_BITS = HEADER_BITS - HDR_ADDR_LSB;
+  localparam int GROUPS     = LINE_BITS / GROUP_BITS + 1;
   localparam int ENTRY_BITS = STAMP_BITS + 4;
 
   // Path table word, bits 27:0 of the macro word
@@ -70,7 +71,7 @@ module tx_path
 
   // Store slots and stage order
   logic                                  accept;
-  logic                                  store_clk;
+  logic [LINE_BITS-1:0]                  slot_input;
   logic [SLOTS-1:0][LINE_BITS-1:0]       slot_line;
   logic [SLOTS-1:0][7:0]                 slot_dest;
   logic [SLOTS-1:0][UPPER_BITS-1:0]      slot_upper;
@@ -211,21 +212,47 @@ module tx_path
 
   // Four slots hold the stores of the input register (two entries), S2 and
   // S3. The stages point at slots, so a send moves no data.
-  assign accept = st_valid && st_ready;
+  assign accept     = st_valid && st_ready;
+  assign slot_input = {st_ecc, st_data};
 
-  mni_clock_gate u_store_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (store_clk)
-  );
+  // One gate for each slot and 64-bit group, so that each gate sits at the
+  // leaves of the tree; a single gate for all slots is clocked too early for
+  // st_valid, which arrives late in the cycle.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_load;
 
-  always_ff @(posedge store_clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (slot_tail[i]) begin
-        slot_line[i]  <= {st_ecc, st_data};
-        slot_dest[i]  <= st_header[HDR_DEST_LSB +: 8];
-        slot_upper[i] <= st_header[HEADER_BITS-1:HDR_ADDR_LSB];
+    assign slot_load = accept && slot_tail[i];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic group_clk;
+
+      mni_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      if (g < GROUPS - 1) begin : g_line
+        logic [GROUP_BITS-1:0] line_q;
+
+        always_ff @(posedge group_clk) begin
+          line_q <= slot_input[g*GROUP_BITS +: GROUP_BITS];
+        end
+
+        assign slot_line[i][g*GROUP_BITS +: GROUP_BITS] = line_q;
+      end
+      else begin : g_header
+        logic [7:0]             dest_q;
+        logic [UPPER_BITS-1:0]  upper_q;
+
+        always_ff @(posedge group_clk) begin
+          dest_q  <= st_header[HDR_DEST_LSB +: 8];
+          upper_q <= st_header[HEADER_BITS-1:HDR_ADDR_LSB];
+        end
+
+        assign slot_dest[i]  = dest_q;
+        assign slot_upper[i] = upper_q;
       end
     end
   end
