@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk
+# Tool commands and their thread counts
+# ============================================================================
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= laypnr
+OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+SIGNOFF       ?= signoff
+PYTHON        ?= python3
+
+SYNTH_THREADS ?= 8
+PNR_THREADS   ?= 8
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM_DIR SYNTH_THREADS PNR_THREADS
+
+# Synthesis: OUT_FOLDER TOP SDC RTL_FILES..
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout stage: SCRIPT; the log goes beside the stage's database
+LAYOUT     = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# Pictures, in the viewer drawn offscreen; the script ends the session
+PICTURE    = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash
