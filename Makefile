@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile
+# Mistelbach-NI build, from RTL to hand-off views
+# ============================================================================
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+TOP        := mistelbach_ni
+REVISION   ?= A
+CONFIG     := signoff/$(TOP).toml
+
+SYNTH_DIR  := build/synth
+FLOW_DIR   := build/flow/$(REVISION)
+RTL_FILES  ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+export FLOW_DIR REVISION
+
+.PHONY: all synth floorplan place cts route eco final views check-floorplan picture early bench clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again only when the bytes of its inputs change, never for a
+# newer date. Each stamp holds the hash of the previous stage's stamp, the
+# stage's scripts and its sections of the settings. The floorplan hashes the
+# netlist itself, so an RTL edit that synthesis turns into the same netlist
+# leaves the layout standing.
+comma := ,
+SETTINGS = awk -v want="$(1)" 'last ~ /^\# ====/ && /^\# / { split(substr($$$$0$(comma) 3)$(comma) title$(comma) " "); on = (title[1] == want) } on { print } { last = $$$$0 }' flow/settings.tcl
+
+define stamp
+$(1): $(filter %.sha256,$(2)) FORCE
+	@mkdir -p $$(dir $$@)
+	@( cat $(2); $(foreach section,$(3),$(call SETTINGS,$(section));) echo "$(4)" ) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+STAGE_COMMON := flow/libraries.tcl constraints/func.sdc tools/tools.mk
+
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v
+
+$(eval $(call stamp,$(SYNTH_DIR)/synth.sha256,$(RTL_FILES) tools/synth.tcl constraints/func.sdc tools/tools.mk,,$(RTL_FILES)))
+$(eval $(call stamp,$(FLOW_DIR)/floorplan.sha256,$(SYNTH_DIR)/$(TOP).v $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl,settings.tcl Floorplan Macros Pins Taps Scan,$(REVISION)))
+$(eval $(call stamp,$(FLOW_DIR)/place.sha256,$(FLOW_DIR)/floorplan.sha256 flow/place.tcl flow/scan_stitch.tcl,Placement))
+$(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl,Clock))
+$(eval $(call stamp,$(FLOW_DIR)/route.sha256,$(FLOW_DIR)/cts.sha256 flow/route.tcl,Routing))
+$(eval $(call stamp,$(FLOW_DIR)/eco.sha256,$(FLOW_DIR)/route.sha256 flow/eco.tcl,ECO))
+$(eval $(call stamp,$(FLOW_DIR)/final.sha256,$(FLOW_DIR)/eco.sha256 flow/finish.tcl flow/gds_merge.py,))
+$(eval $(call stamp,$(FLOW_DIR)/views.sha256,$(FLOW_DIR)/final.sha256 flow/views.tcl,))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sha256
+	$(SYNTHESIZE) $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/cell_counts.py $@ > $(SYNTH_DIR)/cell_counts.txt
+	@tail -4 $(SYNTH_DIR)/synth.log
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+eco:       $(FLOW_DIR)/5_eco.odb
+final:     $(FLOW_DIR)/6_final.gds
+views:     $(FLOW_DIR)/views.done
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256 | $(SYNTH_DIR)/$(TOP).v
+	cp $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/1_synth.v
+	$(LAYOUT) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/2_floorplan.odb
+	$(LAYOUT) -log $(FLOW_DIR)/3_place.log flow/place.tcl > /dev/null
+	@cat $(FLOW_DIR)/3_place.slack.txt
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256 $(FLOW_DIR)/3_place.odb
+	$(LAYOUT) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null
+	@cat $(FLOW_DIR)/4_cts.slack.txt
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha256 $(FLOW_DIR)/4_cts.odb
+	$(LAYOUT) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null
+	@cat $(FLOW_DIR)/5_route.slack.txt
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha256 $(FLOW_DIR)/5_route.odb
+	$(LAYOUT) -log $(FLOW_DIR)/5_eco.log flow/eco.tcl > /dev/null
+	@cat $(FLOW_DIR)/5_eco.txt
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.sha256 $(FLOW_DIR)/5_eco.odb
+	$(LAYOUT) -log $(FLOW_DIR)/6_final.log flow/finish.tcl > /dev/null
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_path=$(FLOW_DIR)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR)
+
+$(FLOW_DIR)/views.done: $(FLOW_DIR)/views.sha256 $(FLOW_DIR)/6_final.gds
+	sed '/set_driving_cell/d' constraints/func.sdc > $(FLOW_DIR)/views.sdc
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	touch $@
+
+# ============================================================================
+# Checks and pictures
+# ============================================================================
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --revision $(REVISION) --settings flow/settings.tcl
+
+picture: $(FLOW_DIR)/3_place.def
+	PICTURE_DEF=$(lastword $(wildcard $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def)) PICTURE_PNG=$(FLOW_DIR)/layout.png \
+	    $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -5 $(FLOW_DIR)/picture.log; exit 1)
+	@echo "picture: $(FLOW_DIR)/layout.png"
+
+early: $(FLOW_DIR)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early_$(REVISION)
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+include tools/equiv.mk

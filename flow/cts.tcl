@@ -1,0 +1,221 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, macro taps and repair with propagated clocks
+# ============================================================================
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+
+read_db $flow_dir/3_place.odb
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Register files off the tree
+# ============================================================================
+
+# The tree builder would clock the register files on a tree of their own,
+# far from the flops' latency. They leave it now and join their branch at an
+# earlier tap once it is built.
+set macro_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        dict set macro_nets [$inst getName] $pin [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# The bound keeps the builder from skewing registers on purpose for setup,
+# which would come back as hold buffers on the port and shift paths.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones \
+    -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Register files on an earlier tap
+# ============================================================================
+
+# Clock nets below a net, through the buffers that the tree added
+proc tree_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets {*}[tree_below [$out getNet]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            return [get_property $pin arrival_max_rise]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [get_property [get_ports [$bterm getName]] arrival_max_rise]
+    }
+    return 0
+}
+
+proc sink_arrival {net} {
+    set times {}
+    foreach below [tree_below $net] {
+        foreach iterm [$below getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set pin [get_pins [[$iterm getInst] getName]/CLK]
+                lappend times [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Each register file gets a buffer of its own, since its two clock pins load
+# as much as a hundred flops; the buffer hangs on the tree net whose arrival
+# leaves the register file about macro_clock_lead ahead of its branch's flops.
+set dbu [$block getDbUnitsPerMicron]
+set tap_master [[ord::get_db] findMaster $macro_clock_buffer]
+set tap_report {}
+set index 0
+dict for {name pins} $macro_nets {
+    set inst   [$block findInst $name]
+    set branch [dict get $pins rclk]
+    set target [sink_arrival $branch]
+    set box    [$inst getBBox]
+    set pin_x  [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best   $branch
+    if {$target ne ""} {
+        set target [expr {$target - $macro_clock_lead - $macro_buffer_delay}]
+        set best_cost 1e30
+        foreach net [tree_below $branch] {
+            set arrival [driver_arrival $net]
+            set distance 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+                }
+            }
+            set cost [expr {abs($arrival - $target) + 0.05 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $tap_net
+    foreach pin {rclk wclk} {
+        [$inst findITerm $pin] connect $tap_net
+    }
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend tap_report [list $name $branch $buffer]
+    incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The guess of the buffer's delay can leave a register file too late; such a
+# tap moves up the tree a level at a time
+proc parent_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                return [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+for {set pass 0} {$pass < $macro_tap_moves} {incr pass} {
+    set moved 0
+    foreach tap $tap_report {
+        lassign $tap name branch buffer
+        set lead [expr {[sink_arrival $branch] - [get_property [get_pins $name/rclk] arrival_max_rise]}]
+        set input [$buffer findITerm A]
+        set parent [parent_net [$input getNet]]
+        if {$lead < $macro_clock_lead - 10 && $parent ne ""} {
+            $input disconnect
+            $input connect $parent
+            incr moved
+        }
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Port budgets on the built tree, and repair
+# ============================================================================
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+# The port paths alone need about a quarter of the cells as hold buffers,
+# over the repair's default cap of a fifth.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+set report [open $flow_dir/4_cts.taps.txt w]
+foreach tap $tap_report {
+    lassign $tap name branch buffer
+    set net [[$buffer findITerm A] getNet]
+    set macro_arrival [get_property [get_pins $name/rclk] arrival_max_rise]
+    puts $report [format "%-36s %-32s macro %6.1f  branch flops %6.1f" $name [$net getName] $macro_arrival [sink_arrival $branch]]
+}
+close $report
+report_worst_slack -max -digits 1  > $flow_dir/4_cts.slack.txt
+report_worst_slack -min -digits 1 >> $flow_dir/4_cts.slack.txt
+report_tns -digits 1              >> $flow_dir/4_cts.slack.txt
+report_clock_skew -digits 1       >> $flow_dir/4_cts.slack.txt
+report_design_area                >> $flow_dir/4_cts.slack.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $flow_dir/4_cts.paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $flow_dir/4_cts.paths.txt
+
+write_db  $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def

@@ -1,0 +1,81 @@
+# ============================================================================
+# place.tcl
+# Global placement, scan stitch, repair and legal placement
+# ============================================================================
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+
+read_db $flow_dir/2_floorplan.odb
+read_sdc constraints/func.sdc
+
+# Shift paths get hold repair only while scan_en is free
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Global placement and chains
+# ============================================================================
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+# ============================================================================
+# Repair and legal placement
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1                          > $flow_dir/3_place.slack.txt
+report_tns -digits 1                                       >> $flow_dir/3_place.slack.txt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 1 > $flow_dir/3_place.endpoints.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $flow_dir/3_place.paths.txt
+report_design_area                                         >> $flow_dir/3_place.slack.txt
+
+# Failing and nearly failing paths by the units at their two ends
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^(u_[a-z_]+\d*)\.} $name -> unit]} {
+        return $unit
+    }
+    return [expr {[get_property $pin is_port] ? "port" : "other"}]
+}
+set counts {}
+set worst {}
+set where {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 20] {
+    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    dict incr counts $key
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+        dict set where $key [get_full_name [get_property $path endpoint]]
+    }
+}
+set report [open $flow_dir/3_place.units.txt w]
+puts $report [format "%-36s %6s %8s  %s" "start -> end" paths worst "worst endpoint"]
+foreach key [lsort -command {apply {{a b} {expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}}}} [dict keys $worst]] {
+    puts $report [format "%-36s %6d %8.1f  %s" $key [dict get $counts $key] [dict get $worst $key] [dict get $where $key]]
+}
+close $report
+
+write_db  $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
