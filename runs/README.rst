@@ -1,0 +1,51 @@
+.. ============================================================================
+.. README.rst
+.. Table of flow runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. The
+following table lists them in order. Slacks are in ps at the slow corner
+(setup) and the fast corner (hold), from the stage's own estimate unless the
+stage is routed; area is the standard-cell area in um2, macros excluded.
+
+=====  ====================  ==========  ======  ========  ======  =========  =====  ========
+Run    Record                Stage       WNS     TNS       Hold    Overflow   DRC    Area
+=====  ====================  ==========  ======  ========  ======  =========  =====  ========
+A1     a1_first_placement    placement   -27.0   -36.0     --      --         --     21,242
+A1t    a2_outline            tree        -48.4   -140.3    +5.4    --         --     23,184
+A2     a2_outline            placement   -34.6   -45.2     --      --         --     21,262
+A2r    a2_outline            placement   -84.5   -189.2    --      --         --     21,497
+A3     a2_outline            placement   -79.8   -82.5     --      --         --     21,358
+A3     a3_routing            tree        -83.2   -713.9    +5.8    --         --     23,041
+A3     a3_routing            global      -93.0   -410.3    +5.0    0          --     23,535
+A3     a3_routing            routed      -58.0   -676.9    +1.1    0          0      23,535
+A4     a3_routing            placement   -67.0   -89.1     --      --         --     21,558
+A4     a3_routing            tree        -57.1   -902.8    +5.1    --         --     23,425
+A4     a3_routing            global      -43.8   -390.6    +5.0    0          --     23,850
+A4     a3_routing            routed      -45.4   -100.7    -5.3    0          0      23,850
+A4     a3_routing            ECO         -45.4   -101.0    +6.7    0          0      24,076
+A5     a3_routing            placement   -35.8   -35.8     --      --         --     21,370
+A5     a3_routing            tree        -106.8  -5,212.7  +5.0    --         --     23,318
+A5     a3_routing            global      -81.9   -2,003.4  +5.0    0          --     23,699
+A5     a3_routing            routed      -39.0   -313.0    -7.6    0          0      23,699
+A5     a3_routing            ECO         -32.7   -306.6    +6.7    0          0      23,921
+A5t    a3_routing            tree        -106.8  -5,212.7  +5.0    --         --     23,318
+A6     a2_outline            placement   -37.9   -39.6     --      --         --     21,387
+A6     a3_routing            tree        -122.8  -5,954.2  +4.4    --         --     22,994
+A6     a3_routing            global      -118.5  -3,742.6  +5.0    0          --     23,317
+A6     a3_routing            routed      -98.9   -2,223.1  -3.9    0          0      23,317
+A6     a3_routing            ECO         -50.6   -1,560.7  +7.0    0          0      23,543
+A7     a3_routing            placement   -10.7   -44.7     --      --         --     21,705
+A7     a3_routing            tree        -71.5   -7,908.5  -45.3   --         --     23,771
+A7     a3_routing            global      -26.8   -524.2    +5.0    0          --     24,251
+A7     a3_routing            routed      -19.9   -48.9     +1.1    0          0      24,251
+A7     a3_routing            ECO         +0.1    0.0       +7.0    0          0      24,478
+A8     a3_routing            placement   -15.8   -38.2     --      --         --     21,750
+A8     a3_routing            tree        -29.1   -495.2    +5.4    --         --     23,433
+A8     a3_routing            global      +2.5    0.0       +4.6    0          --     23,892
+A8     a3_routing            routed      +8.6    0.0       +0.7    0          0      23,892
+=====  ====================  ==========  ======  ========  ======  =========  =====  ========
