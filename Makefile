@@ -130,3 +130,44 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/equiv.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Each step runs even when an earlier one fails, except where it needs the
+# earlier one's database; the last line counts them.
+CI_FUNCTION := lock,design,bench,mutants,coverage
+CI_STEPS    := function synth final check-floorplan early check-flow equiv check-cases
+
+.PHONY: ci ci-function check-flow check-cases
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    case $$step in \
+	        function) target=ci-function ;; \
+	        equiv)    target="equiv EQUIV_NETLIST=$(FLOW_DIR)/6_final.v" ;; \
+	        *)        target=$$step ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only $(CI_FUNCTION) --out build/signoff/ci_function
+
+# Flow checks of the final database: slack, unconstrained ends, constraints
+# that match nothing, macros, supplies, unrouted nets and router markers.
+# signoff/pending may list an item by its key.
+check-flow: $(FLOW_DIR)/6_final.gds
+	$(LAYOUT) -log $(FLOW_DIR)/6_checks.log flow/checks.tcl > /dev/null
+	$(PYTHON) scripts/check_flow.py --dir $(FLOW_DIR)
+
+# The project's own checks must fail on their kept bad cases
+check-cases:
+	! $(PYTHON) scripts/check_flow.py --dir tests/cases/check_flow_bad --pending /dev/null
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --revision A --settings flow/settings.tcl
