@@ -241,34 +241,55 @@ grant held high, a slice is admitted every cycle.
 3.4 Transmit
 ------------
 
+The transmit pipeline has five stages, which the following table lists.
+
 .. table:: Transmit stages
 
    ======= =====================================================================
    Stage   Work
    ======= =====================================================================
-   S0      the store is written into one of four store slots
-   S1      path table read for the destination
+   S0      the store is taken into the input register, which loads on the free
+           clock every cycle
+   S1      the store is written from the input register into one of four store
+           slots, and the path table is read for the oldest store not yet read
    S2      table data, with the two newest table updates bypassed, is
-           registered, and the idle compare is made for the next cycle
-   S3      decision from registers: switch-pending and quota flops, credits and
-           margin; the flit is written to the plane's output register and the
-           table update is registered
-   S4      the table update is written to the macro
+           registered
+   S3      decision from registers (idle compare against the cycle stamp,
+           switch-pending and quota copy, credits and margin); the flit is
+           written to the plane's output register and the table update is
+           registered
+   S4      the table update is written to the macro, and the destination's
+           switch-pending bit and quota count are written back
    ======= =====================================================================
 
-The decision was split over S2 and S3 because one stage from the macro's read
-data to the 256 switch-pending flops missed the clock by about 300 ps in a trial
-synthesis. A store therefore leaves on its plane four cycles after it is taken.
-The stages point into the four store slots, so a stall moves no data. The idle
-compare is repeated in every cycle that a store waits, so it holds for the
-cycle of the decision.
+The input register has no enable, so no clock gate depends on ``st_valid``,
+which arrives 330 ps after the clock. S1 reads the store from the input
+register when no older store waits in a slot, so a store leaves on its plane
+four cycles after it is taken. The stages point into the four store slots, so a
+stall moves no data.
 
-``st_ready`` comes straight from a register. It is high when a slot would be
-free even if the decision stage stalls, so a store taken while ready is high is
-never lost. A store waits in S3 while its plane has no channel-0 credit, while
-the plane's output register is taken by an acknowledgement or a queued marker,
-or while its destination has used its quota. A queued marker holds back the
-stores of its plane until it has left.
+Only the bank select, the bypass and the entry register of S2 follow the
+macro's read data, which come 240 ps after the clock with the derate. The idle
+compare is made in S3 from registers, namely the stamp of the destination's
+last send, the current cycle stamp and the window of the last ``IDLE_GAP``
+cycles, which is registered a cycle ahead. It is repeated in every cycle that a
+store waits. Each link gives its channel-0 credits and, from registers, its
+credits plus ``MARGIN``, taken as one when ``MARGIN`` is zero, so the switch
+check needs no adder. S3 keeps a copy of its destination's switch-pending bit
+and quota count and writes it back to the 256 entries one cycle later. Until
+then a lookup in S2 and the check of an arriving acknowledgement read the copy,
+and an acknowledgement that lands in that cycle clears the entry.
+
+``st_ready`` comes straight from a register. It is high when the four slots
+could take every store held in the slots and the input register, the store
+taken in the current cycle and one more, even if S3 stalls from the next cycle
+on. A store taken while ready is high is therefore never lost, and with stores
+taken every cycle and no stall, ready stays high. A store waits in S3 while its
+plane has no channel-0 credit, while the plane's output register is taken by an
+acknowledgement or a queued marker, or while its destination has used its
+quota. A queued marker holds back the stores of its plane until it has left. A
+credit pulse on ``pl<p>_tx_credit`` lands in a register on the free clock and
+counts for a decision in the next cycle.
 
 An acknowledgement presented at a plane port in cycle a takes effect at the
 edge that ends cycle a+1. A decision in cycle a+1 still sees the switch
@@ -384,25 +405,30 @@ needs the clock stopped near the root. Nine branch gates sit at the root.
    ================= ============================ ===============================================
    plane p (4)       ``rx_link`` p, ``tx_link`` p a flit arriving, a non-empty buffer, credits to
                                                   return, a queued marker or acknowledgement, a
-                                                  store in S1 or S2, reset, initialization
+                                                  store in a store slot, reset, initialization
    slice k (4)       ``rx_slice`` k               an entry for the slice in any plane buffer, a
                                                   store in R1 to R3, a non-empty skid buffer or
                                                   output register, a busy or pending engine, a
                                                   queued acknowledgement, reset, initialization
-   transmit          ``tx_path``, ``ack_queue``   a store arriving or in S0 to S3, an
-                                                  acknowledgement arriving or landed, a slice
-                                                  acknowledgement, reset, initialization
+   transmit          ``tx_path``, ``ack_queue``   a store taken, in the input register or in a
+                                                  store slot, an acknowledgement arriving or
+                                                  landed, a slice acknowledgement, reset,
+                                                  initialization
    ================= ============================ ===============================================
 
 Every event that changes a register of a branch appears in its enable, and
 every unit on a branch asserts, at every edge, that no register of it would
 have changed while its enable was low. Registers written from a port in the
 cycle of the event sit on local gates enabled by that port or on the free
-clock: the plane buffer entries (``pl<p>_rx_valid``), the store input register
-(``st_valid``, one gate for each store slot and 64-bit group, so that
-every gate sits near its flops in the tree), the transmit credit counters (``pl<p>_tx_credit``) and the
-scratchpad grant registers. The enable registers, the cycle stamp and the order
-queues of the plane buffers run on the free clock. Leaf gates below the
+clock. The plane buffer entries sit on gates enabled by ``pl<p>_rx_valid``.
+The store input register, the transmit credit registers and the scratchpad
+grant registers load every cycle on the free clock with no enable, because a
+local gate is clocked near the top of its branch, about 250 ps before its
+flops, while ``st_valid`` and ``pl<p>_tx_credit`` arrive 330 ps and 250 ps
+after the clock. The store slots take the store from the input register one
+cycle later, on the transmit branch behind leaf gates enabled from registers.
+The enable registers, the cycle stamp, the transmit credit counters, the idle
+window and the order queues of the plane buffers run on the free clock. Leaf gates below the
 branches are inferred by synthesis.
 
 7. Flowlet switch cost and margin
@@ -466,7 +492,8 @@ belong to the top.
    Credit loop                     a flit presented in cycle t frees its entry in
                                    R1 (t+1), the credit leaves in t+2, and the
                                    router's next flit can arrive in t+4
-   Flops                           about 37,000 (plane buffers 20,480)
+   Flops                           about 40,000 (plane buffers 20,480), from the
+                                   first synthesis of the whole design
    =============================== ================================================
 
 The router's credit turnaround is two cycles: a credit presented in cycle c lets

@@ -459,6 +459,7 @@ module mistelbach_ni
   // ==========================================================================
 
   logic [NUM_PLANES-1:0][3:0]   vc0_credits;
+  logic [NUM_PLANES-1:0][4:0]   vc0_reach;
   logic [NUM_PLANES-1:0]        store_slot_free;
   logic [NUM_PLANES-1:0]        marker_room;
   logic [NUM_PLANES-1:0]        store_send;
@@ -475,7 +476,6 @@ module mistelbach_ni
     .rst_n           (rst_n),
     .branch_clk      (tx_clk),
     .branch_enable   (tx_enable),
-    .scan_en         (scan_en),
     .init_active     (init_active),
     .init_addr       (init_addr),
     .st_valid        (st_valid),
@@ -486,10 +486,10 @@ module mistelbach_ni
     .cfg_switch_en   (cfg_switch_en),
     .cfg_stop_id     (cfg_stop_id),
     .cfg_idle_gap    (cfg_idle_gap),
-    .cfg_margin      (cfg_margin),
     .cfg_ready       (cfg_ready),
     .stamp           (stamp),
     .vc0_credits     (vc0_credits),
+    .vc0_reach       (vc0_reach),
     .store_slot_free (store_slot_free),
     .marker_room     (marker_room),
     .store_send      (store_send),
@@ -524,7 +524,6 @@ module mistelbach_ni
       .rst_n           (rst_n),
       .branch_clk      (plane_clk[p]),
       .branch_enable   (plane_enable[p]),
-      .scan_en         (scan_en),
       .tx_valid        (tx_valid[p]),
       .tx_vc           (tx_vc[p]),
       .tx_flit         (tx_flit[p]),
@@ -533,12 +532,14 @@ module mistelbach_ni
       .store_flit      (store_flit),
       .store_pending   (store_pending),
       .vc0_credits     (vc0_credits[p]),
+      .vc0_reach       (vc0_reach[p]),
       .store_slot_free (store_slot_free[p]),
       .marker_room     (marker_room[p]),
       .marker_push     (marker_push[p]),
       .marker_dest     (marker_dest),
       .marker_epoch    (marker_epoch),
       .cfg_stop_id     (cfg_stop_id),
+      .cfg_margin      (cfg_margin),
       .offer_valid     (offer_valid[p]),
       .offer_source    (offer_source[p]),
       .offer_epoch     (offer_epoch[p]),

@@ -10,7 +10,6 @@ module tx_link
   input  logic                    rst_n,
   input  logic                    branch_clk,
   input  logic                    branch_enable,
-  input  logic                    scan_en,
 
   // Plane port
   output logic                    tx_valid,
@@ -23,6 +22,7 @@ module tx_link
   input  logic [FLIT_BITS-1:0]    store_flit,
   input  logic                    store_pending,
   output logic [3:0]              vc0_credits,
+  output logic [4:0]              vc0_reach,
   output logic                    store_slot_free,
 
   // Markers
@@ -31,6 +31,7 @@ module tx_link
   input  logic [1:0]              marker_epoch,
   output logic                    marker_room,
   input  logic [7:0]              cfg_stop_id,
+  input  logic [3:0]              cfg_margin,
 
   // Acknowledgements
   input  logic                    offer_valid,
@@ -42,10 +43,21 @@ module tx_link
   output logic                    wake
 );
 
+  logic [1:0]              credit_q;
   logic [3:0]              vc0_count;
+  logic [3:0]              vc0_count_up;
+  logic [3:0]              vc0_down;
+  logic [3:0]              vc0_up;
+  logic                    vc0_sent;
+  logic [4:0]              margin_least;
+  logic [4:0]              reach_sent;
+  logic [4:0]              reach_kept;
+  logic [4:0]              reach_gained;
+  logic [4:0]              reach_count;
+  logic [4:0]              reach_count_up;
   logic [2:0]              vc1_count;
-  logic                    credit_clk;
-  logic                    credit_enable;
+  logic                    vc0_any;
+  logic                    vc1_any;
 
   logic [1:0][7:0]         queue_dest;
   logic [1:0][1:0]         queue_epoch;
@@ -65,40 +77,75 @@ module tx_link
 
   // Acknowledgement first, then a queued marker, then a store
   assign queue_empty     = (queue_count == 2'd0);
-  assign ack_go          = offer_valid && (vc1_count != 3'd0);
-  assign marker_go       = !ack_go && !queue_empty && (vc0_count != 4'd0);
-  assign store_slot_free = !ack_go && queue_empty && (vc0_count != 4'd0);
+  assign ack_go          = offer_valid && vc1_any;
+  assign marker_go       = !ack_go && !queue_empty && vc0_any;
+  assign store_slot_free = !ack_go && queue_empty && vc0_any;
   assign send_any        = ack_go || marker_go || store_send;
   assign take            = ack_go;
 
-  assign vc0_credits = vc0_count;
   assign marker_room = (queue_count != 2'd2);
 
   // ==========================================================================
   // Credit counters
   // ==========================================================================
 
-  // Credits arrive whether or not the plane branch runs, so the counters sit
-  // on their own gate opened by the credit pulses and by every send.
-  assign credit_enable = !rst_n || (tx_credit != 2'b00) || send_any;
-
-  mni_clock_gate u_credit_gate (
-    .clk         (clk),
-    .enable      (credit_enable),
-    .test_enable (scan_en),
-    .gated_clk   (credit_clk)
-  );
-
-  always_ff @(posedge credit_clk) begin
+  // The credit pins land in a register on the free clock that loads every
+  // cycle, because a gate enabled by the late pins is clocked too early. A
+  // landed pulse counts in the cycle it lands, through a second register that
+  // holds the count plus one, so a credit returned in one cycle can be used
+  // in the next.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vc0_count <= 4'(PEER_CREDITS_VC0);
-      vc1_count <= 3'(PEER_CREDITS_VC1);
+      credit_q <= 2'b00;
     end
     else begin
-      vc0_count <= vc0_count + 4'(tx_credit[0]) - 4'(marker_go || store_send);
-      vc1_count <= vc1_count + 3'(tx_credit[1]) - 3'(ack_go);
+      credit_q <= tx_credit;
     end
   end
+
+  assign vc0_credits = credit_q[0] ? vc0_count_up : vc0_count;
+  assign vc0_any     = credit_q[0] || (vc0_count != 4'd0);
+  assign vc1_any     = credit_q[1] || (vc1_count != 3'd0);
+
+  // Both next counts are ready before the decision, which only selects
+  assign vc0_sent = marker_go || store_send;
+  assign vc0_down = vc0_credits - 4'd1;
+  assign vc0_up   = vc0_credits + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vc0_count    <= 4'(PEER_CREDITS_VC0);
+      vc0_count_up <= 4'(PEER_CREDITS_VC0 + 1);
+      vc1_count    <= 3'(PEER_CREDITS_VC1);
+    end
+    else begin
+      vc0_count    <= vc0_sent ? vc0_down : vc0_credits;
+      vc0_count_up <= vc0_sent ? vc0_credits : vc0_up;
+      vc1_count    <= vc1_count + 3'(credit_q[1]) - 3'(ack_go);
+    end
+  end
+
+  // Credits plus the switching margin, at least one, kept beside the count
+  // so that the decision compares without an adder. They follow the margin
+  // every cycle.
+  assign margin_least = (cfg_margin == 4'd0) ? 5'd1 : {1'b0, cfg_margin};
+
+  assign reach_sent   = {1'b0, vc0_down} + margin_least;
+  assign reach_kept   = {1'b0, vc0_credits} + margin_least;
+  assign reach_gained = {1'b0, vc0_up} + margin_least;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_count    <= 5'(PEER_CREDITS_VC0) + margin_least;
+      reach_count_up <= 5'(PEER_CREDITS_VC0 + 1) + margin_least;
+    end
+    else begin
+      reach_count    <= vc0_sent ? reach_sent : reach_kept;
+      reach_count_up <= vc0_sent ? reach_kept : reach_gained;
+    end
+  end
+
+  assign vc0_reach = credit_q[0] ? reach_count_up : reach_count;
 
   // ==========================================================================
   // Marker queue

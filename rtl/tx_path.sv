@@ -12,7 +12,6 @@ module tx_path
   input  logic                               rst_n,
   input  logic                               branch_clk,
   input  logic                               branch_enable,
-  input  logic                               scan_en,
   input  logic                               init_active,
   input  logic [6:0]                         init_addr,
 
@@ -27,12 +26,12 @@ module tx_path
   input  logic                               cfg_switch_en,
   input  logic [7:0]                         cfg_stop_id,
   input  logic [15:0]                        cfg_idle_gap,
-  input  logic [3:0]                         cfg_margin,
   input  logic                               cfg_ready,
   input  logic [STAMP_BITS-1:0]              stamp,
 
   // Transmit links
   input  logic [NUM_PLANES-1:0][3:0]         vc0_credits,
+  input  logic [NUM_PLANES-1:0][4:0]         vc0_reach,
   input  logic [NUM_PLANES-1:0]              store_slot_free,
   input  logic [NUM_PLANES-1:0]              marker_room,
   output logic [NUM_PLANES-1:0]              store_send,
@@ -59,7 +58,6 @@ module tx_path
   localparam int SLOTS      = 4;
   localparam int LINE_BITS  = DATA_BITS + ECC_BITS;
   localparam int UPPER_BITS = HEADER_BITS - HDR_ADDR_LSB;
-  localparam int GROUPS     = LINE_BITS / GROUP_BITS + 1;
   localparam int ENTRY_BITS = STAMP_BITS + 4;
 
   // Path table word, bits 27:0 of the macro word
@@ -69,9 +67,12 @@ module tx_path
     logic [1:0]             plane;
   } entry_t;
 
-  // Store slots and stage order
+  // Input register and store slots
   logic                                  accept;
-  logic [LINE_BITS-1:0]                  slot_input;
+  logic                                  in_valid;
+  logic [LINE_BITS-1:0]                  in_line;
+  logic [7:0]                            in_dest;
+  logic [UPPER_BITS-1:0]                 in_upper;
   logic [SLOTS-1:0][LINE_BITS-1:0]       slot_line;
   logic [SLOTS-1:0][7:0]                 slot_dest;
   logic [SLOTS-1:0][UPPER_BITS-1:0]      slot_upper;
@@ -79,8 +80,13 @@ module tx_path
   logic [SLOTS-1:0]                      slot_tail;
   logic [2:0]                            slot_count;
   logic [2:0]                            slot_count_next;
-  logic [2:0]                            input_count_staying;
+  logic [2:0]                            held_count;
+  logic                                  held_up_to_2;
+  logic                                  held_up_to_3;
   logic                                  ready_next;
+
+  // Stage order
+  logic                                  s1_from_slot;
   logic                                  s1_valid;
   logic                                  s2_valid;
   logic                                  s2_first;
@@ -116,27 +122,18 @@ module tx_path
   logic                                  s2_use_macro;
   logic                                  s2_update1_hit;
   logic                                  s2_update2_hit;
-  logic [1:0]                            bank_idle_next;
-  logic                                  early_idle_next;
-  logic                                  held_idle_next;
   entry_t                                s2_entry;
   entry_t                                s2_held_entry;
   entry_t                                s3_entry;
   entry_t                                update_entry;
   logic                                  chain_update;
 
-  // Idle check for the next cycle
-  logic [STAMP_BITS-1:0]                 next_stamp;
+  // Idle window of the current cycle
+  logic [STAMP_BITS-1:0]                 stamp_ahead;
+  logic [STAMP_BITS-1:0]                 now_stamp;
   logic [STAMP_BITS-1:0]                 window_low;
   logic                                  window_wraps;
   logic                                  gap_zero;
-  logic                                  gap_up_to_1;
-  logic                                  gap_up_to_2;
-  logic                                  gap_up_to_3;
-  logic [STAMP_BITS-1:0]                 stamp_ahead;
-  logic                                  s2_idle_next;
-  logic                                  s3_idle_next;
-  logic                                  chain_idle_next;
   logic                                  idle;
 
   // Plane choice
@@ -159,6 +156,10 @@ module tx_path
   logic [NUM_DESTS-1:0][1:0]             quota_count;
   logic                                  s3_pending;
   logic [1:0]                            s3_quota;
+  logic                                  s4_valid;
+  logic                                  s4_pending;
+  logic [1:0]                            s4_quota;
+  logic [NUM_PLANES-1:0]                 ack_pending;
   logic                                  quota_stall;
   logic [NUM_PLANES-1:0]                 ack_ok;
   logic [NUM_PLANES-1:0]                 ack_bad;
@@ -207,73 +208,69 @@ module tx_path
   endfunction
 
   // ==========================================================================
-  // S0, store slots
+  // S0, input register
   // ==========================================================================
 
-  // Four slots hold the stores of the input register (two entries), S2 and
-  // S3. The stages point at slots, so a send moves no data.
-  assign accept     = st_valid && st_ready;
-  assign slot_input = {st_ecc, st_data};
+  assign accept = st_valid && st_ready;
 
-  // One gate for each slot and 64-bit group, so that each gate sits at the
-  // leaves of the tree; a single gate for all slots is clocked too early for
-  // st_valid, which arrives late in the cycle.
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic slot_load;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end
+    else begin
+      in_valid <= accept;
+    end
+  end
 
-    assign slot_load = accept && slot_tail[i];
+  // The store lands here every cycle with no enable, so no clock gate waits
+  // for st_valid, which arrives late in the cycle.
+  always_ff @(posedge clk) begin
+    in_line  <= {st_ecc, st_data};
+    in_dest  <= st_header[HDR_DEST_LSB +: 8];
+    in_upper <= st_header[HEADER_BITS-1:HDR_ADDR_LSB];
+  end
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic group_clk;
+  // ==========================================================================
+  // Store slots and stage order
+  // ==========================================================================
 
-      mni_clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (slot_load),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-      );
-
-      if (g < GROUPS - 1) begin : g_line
-        logic [GROUP_BITS-1:0] line_q;
-
-        always_ff @(posedge group_clk) begin
-          line_q <= slot_input[g*GROUP_BITS +: GROUP_BITS];
-        end
-
-        assign slot_line[i][g*GROUP_BITS +: GROUP_BITS] = line_q;
-      end
-      else begin : g_header
-        logic [7:0]             dest_q;
-        logic [UPPER_BITS-1:0]  upper_q;
-
-        always_ff @(posedge group_clk) begin
-          dest_q  <= st_header[HDR_DEST_LSB +: 8];
-          upper_q <= st_header[HEADER_BITS-1:HDR_ADDR_LSB];
-        end
-
-        assign slot_dest[i]  = dest_q;
-        assign slot_upper[i] = upper_q;
+  // Four slots hold the stores of S2 and S3 and two more. The input register
+  // empties into the tail slot in the cycle after the accept, and the stages
+  // point at slots, so a send moves no data.
+  always_ff @(posedge branch_clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (in_valid && slot_tail[i]) begin
+        slot_line[i]  <= in_line;
+        slot_dest[i]  <= in_dest;
+        slot_upper[i] <= in_upper;
       end
     end
   end
 
-  // S3 holds the oldest store, S2 the next and S1 the one after
-  assign s2_slot  = s3_valid ? next_slot(slot_head) : slot_head;
-  assign s1_slot  = s2_valid ? next_slot(s2_slot) : s2_slot;
-  assign s1_valid = (slot_count > (3'(s3_valid) + 3'(s2_valid)));
+  // S3 holds the oldest store, S2 the next and S1 the one after. S1 reads
+  // the input register when no older store waits in a slot.
+  assign s2_slot      = s3_valid ? next_slot(slot_head) : slot_head;
+  assign s1_slot      = s2_valid ? next_slot(s2_slot) : s2_slot;
+  assign s1_from_slot = (slot_count > (3'(s3_valid) + 3'(s2_valid)));
+  assign s1_valid     = s1_from_slot || in_valid;
 
   assign s2_moves = s2_valid && (!s3_valid || send);
   assign s1_moves = s1_valid && (!s2_valid || s2_moves);
 
-  assign s3_valid_next    = (s3_valid && !send) || s2_moves;
-  assign s2_valid_next    = (s2_valid && !s2_moves) || s1_moves;
-  assign slot_count_next     = slot_count + 3'(accept) - 3'(send);
-  assign input_count_staying = slot_count - 3'(send) - 3'(s3_valid_next) - 3'(s2_valid_next);
+  assign s3_valid_next   = (s3_valid && !send) || s2_moves;
+  assign s2_valid_next   = (s2_valid && !s2_moves) || s1_moves;
+  assign slot_count_next = slot_count + 3'(in_valid) - 3'(send);
 
-  // Ready promises room for one more store even if S3 stalls. The port's
-  // own accept comes last.
+  // Ready promises a slot to one more store even if S3 stalls from now on.
+  // The stores held in the slots and the input register, with this cycle's
+  // accept and less this cycle's send, must leave one slot free. The accept
+  // and the send come last, because both are late.
+  assign held_count   = slot_count + 3'(in_valid);
+  assign held_up_to_2 = (held_count <= 3'd2);
+  assign held_up_to_3 = (held_count <= 3'd3);
+
   assign ready_next = cfg_ready && !init_active
-                   && (accept ? (input_count_staying == 3'd0) : (input_count_staying <= 3'd1));
+                   && (accept ? (send ? held_up_to_3 : held_up_to_2) : (send || held_up_to_3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,7 +283,7 @@ module tx_path
       st_ready   <= 1'b0;
     end
     else begin
-      if (accept) begin
+      if (in_valid) begin
         slot_tail <= next_slot(slot_tail);
       end
       if (send) begin
@@ -302,7 +299,7 @@ module tx_path
 
   // The destinations of S2 and S3 follow the stores in registers, so the
   // decision starts from flops.
-  assign s1_dest = slot_dest_at(s1_slot, slot_dest);
+  assign s1_dest = s1_from_slot ? slot_dest_at(s1_slot, slot_dest) : in_dest;
 
   always_ff @(posedge branch_clk) begin
     if (s1_moves) begin
@@ -372,9 +369,10 @@ module tx_path
   // S2, table entry
   // ==========================================================================
 
-  // The macro data go straight into the S3 registers, and the decision runs
-  // a stage later from flops. The read missed the update written at its own
-  // edge and the one registered since, so both are bypassed here.
+  // The macro data, past the bank select and the bypass, go straight into
+  // the entry register of S3, and the decision runs a stage later from flops.
+  // The read missed the update written at its own edge and the one
+  // registered since, so both are bypassed here.
   assign macro_entry = s2_dest[0] ? entry_t'(table_read[1][ENTRY_BITS-1:0])
                                   : entry_t'(table_read[0][ENTRY_BITS-1:0]);
 
@@ -418,67 +416,31 @@ module tx_path
     end
   end
 
-  // Idle is decided a cycle ahead against the next stamp, for the store that
-  // will be in S3, and a waiting store checks again every cycle. After a
-  // chained update the last send is the current cycle.
-  // The window is registered on the free clock one cycle early, because the
-  // gap register lies across the block and the stamp moves every cycle.
-  assign stamp_ahead = stamp + STAMP_BITS'(2);
+  // The window of the last gap cycles is registered on the free clock one
+  // cycle early, because the gap register lies across the block and the
+  // stamp moves every cycle. The compare then starts from flops, beside the
+  // credit compares, and a waiting store checks again every cycle.
+  assign stamp_ahead = stamp + STAMP_BITS'(1);
 
   always_ff @(posedge clk) begin
-    next_stamp   <= stamp_ahead;
+    now_stamp    <= stamp_ahead;
     window_low   <= stamp_ahead - STAMP_BITS'(cfg_idle_gap);
     window_wraps <= (stamp_ahead < STAMP_BITS'(cfg_idle_gap));
     gap_zero     <= (cfg_idle_gap == 16'd0);
-    gap_up_to_1  <= (cfg_idle_gap <= 16'd1);
-    gap_up_to_2  <= (cfg_idle_gap <= 16'd2);
-    gap_up_to_3  <= (cfg_idle_gap <= 16'd3);
   end
 
-  assign s3_idle_next    = stamp_idle(s3_entry.stamp,
-                                      next_stamp, window_low, window_wraps, gap_zero);
-  assign chain_idle_next = gap_up_to_1;
+  assign idle = stamp_idle(s3_entry.stamp, now_stamp, window_low, window_wraps, gap_zero);
 
-  // One comparator for each macro bank and one for the held entry, so the
-  // macro data meet a single multiplexer. A bypassed update was stamped one
-  // or two cycles ago and needs no comparator.
-  assign bank_idle_next[0] = stamp_idle(table_read[0][ENTRY_BITS-1:4],
-                                        next_stamp, window_low, window_wraps, gap_zero);
-  assign bank_idle_next[1] = stamp_idle(table_read[1][ENTRY_BITS-1:4],
-                                        next_stamp, window_low, window_wraps, gap_zero);
-  assign held_idle_next    = stamp_idle(s2_held_entry.stamp,
-                                        next_stamp, window_low, window_wraps, gap_zero);
-
-  always_comb begin
-    if (!s2_first) begin
-      early_idle_next = held_idle_next;
-    end
-    else if (s2_update1_hit) begin
-      early_idle_next = gap_up_to_2;
-    end
-    else begin
-      early_idle_next = gap_up_to_3;
-    end
-  end
-
-  assign s2_idle_next = s2_use_macro ? bank_idle_next[s2_dest[0]] : early_idle_next;
-
-  always_ff @(posedge branch_clk) begin
-    if (s2_moves) begin
-      idle <= chain_update ? chain_idle_next : s2_idle_next;
-    end
-    else if (s3_valid) begin
-      idle <= s3_idle_next;
-    end
-  end
-
-  // Best plane for each possible current plane. Ties go to the current
-  // plane, then to the lowest index.
+  // Best other plane for each possible current plane. Ties go to the
+  // current plane, then to the lowest index. A switch needs some plane with
+  // the margin, and at least one credit, above the current plane, which each
+  // link gives as its reach. Such a plane beats the current one, so the best
+  // plane meets the margin too, and the check does not wait for it.
   always_comb begin
     for (int q = 0; q < NUM_PLANES; q++) begin
       for (int r = 0; r < NUM_PLANES; r++) begin
         credits_above[q][r] = (vc0_credits[q] > vc0_credits[r]);
-        margin_met[q][r]    = ({1'b0, vc0_credits[q]} >= ({1'b0, vc0_credits[r]} + {1'b0, cfg_margin}));
+        margin_met[q][r]    = ({1'b0, vc0_credits[q]} >= vc0_reach[r]);
       end
     end
 
@@ -499,7 +461,9 @@ module tx_path
         end
         if (best_other[c][q]) begin
           best_plane[c] = 2'(q);
-          switch_ok[c]  = margin_met[q][c];
+        end
+        if ((q != c) && margin_met[q][c]) begin
+          switch_ok[c] = 1'b1;
         end
       end
     end
@@ -517,7 +481,8 @@ module tx_path
 
   always_comb begin
     for (int p = 0; p < NUM_PLANES; p++) begin
-      store_send[p] = s3_go && (target_plane == 2'(p)) && store_slot_free[p];
+      store_send[p] = s3_go && store_slot_free[p]
+                   && (switch_intent ? best_other[current_plane][p] : (current_plane == 2'(p)));
     end
   end
 
@@ -575,8 +540,14 @@ module tx_path
   always_comb begin
     ack_clear = '0;
     for (int p = 0; p < NUM_PLANES; p++) begin
+      if (s4_valid && (update1_dest == ack_source[p])) begin
+        ack_pending[p] = s4_pending;
+      end
+      else begin
+        ack_pending[p] = pending[ack_source[p]];
+      end
       ack_ok[p]  = ack_valid[p] && !ack_error[p];
-      ack_bad[p] = ack_valid[p] && (ack_error[p] || !pending[ack_source[p]]);
+      ack_bad[p] = ack_valid[p] && (ack_error[p] || !ack_pending[p]);
       for (int q = 0; q < p; q++) begin
         if (ack_ok[q] && (ack_source[q] == ack_source[p])) begin
           ack_bad[p] = ack_valid[p];
@@ -630,6 +601,10 @@ module tx_path
         s3_pending <= 1'b0;
         s3_quota   <= 2'd0;
       end
+      else if (s4_valid && (s2_dest == update1_dest)) begin
+        s3_pending <= s4_pending;
+        s3_quota   <= s4_quota;
+      end
       else begin
         s3_pending <= pending[s2_dest];
         s3_quota   <= quota_count[s2_dest];
@@ -641,6 +616,26 @@ module tx_path
     end
   end
 
+  // S3 writes its destination's bits back a cycle later from the S4 copy, so
+  // the decision does not drive the 256 entries. Until then the lookup in S2
+  // and the acknowledgement check read the S4 copy. An acknowledgement that
+  // lands meanwhile is newer than the copy and wins.
+  always_ff @(posedge branch_clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end
+    else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge branch_clk) begin
+    if (s3_valid) begin
+      s4_pending <= s3_next_pending;
+      s4_quota   <= s3_next_quota;
+    end
+  end
+
   always_ff @(posedge branch_clk) begin
     if (!rst_n) begin
       pending     <= '0;
@@ -648,13 +643,13 @@ module tx_path
     end
     else begin
       for (int d = 0; d < NUM_DESTS; d++) begin
-        if (s3_valid && (s3_dest == 8'(d))) begin
-          pending[d]     <= s3_next_pending;
-          quota_count[d] <= s3_next_quota;
-        end
-        else if (ack_clear[d]) begin
+        if (ack_clear[d]) begin
           pending[d]     <= 1'b0;
           quota_count[d] <= 2'd0;
+        end
+        else if (s4_valid && (update1_dest == 8'(d))) begin
+          pending[d]     <= s4_pending;
+          quota_count[d] <= s4_quota;
         end
       end
     end
@@ -688,12 +683,24 @@ module tx_path
 
   // Landed acknowledgements are consumed in the cycle after they arrive, so
   // the arrival at the plane ports opens the branch for them.
-  assign wake = (slot_count != 3'd0) || accept || update1_valid
+  assign wake = (slot_count != 3'd0) || in_valid || accept || update1_valid
              || (ack_arriving != '0) || (ack_valid != '0);
+
+  // The store of the input register always finds a slot, and it is the
+  // next to read when no older store waits
+  assert_input_has_slot : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    in_valid |-> (slot_count_next <= 3'(SLOTS))
+  );
+
+  assert_input_in_order : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (in_valid && !s1_from_slot) |-> (slot_tail == s1_slot)
+  );
 
   assert_closed_branch_stable : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !branch_enable |-> !(s2_valid || s3_valid || update1_valid || update2_valid
+    !branch_enable |-> !(in_valid || s2_valid || s3_valid || s4_valid || update1_valid || update2_valid
                          || (ack_clear != '0) || (table_read_enable != 2'b00)
                          || (table_write != 2'b00) || switch_pulse
                          || (ack_bad_last != ack_bad))
