@@ -78,7 +78,9 @@ layout as the flit header.
    63:44     20     store tag           ``sp<k>_tag`` at the receiver
    ========= ====== =================== =================================================
 
-The interface ignores ``st_header[19:8]``. A marker carries the new epoch, and
+The interface ignores ``st_header[19:8]``. The path table holds all 256
+destination numbers, so a store to a number from 144 on is sent like any other,
+and what the mesh does with it is outside this block. A marker carries the new epoch, and
 an acknowledgement carries the acknowledged epoch with its source set to the
 stop that sends it. Markers and acknowledgements carry no line, and their line,
 ECC, line address and store tag bits are zero.

@@ -277,11 +277,19 @@ module mistelbach_ni_tb;
   bit              count_lost      = 0;
   int              lost_cycles     = 0;
 
-  // Scratchpad grants: 0 high, 1 toggling, 2 random, 3 low
+  // Scratchpad grants: 0 high, 1 toggling, 2 random, 3 low, 4 low from
+  // sp_low_from to sp_low_to
   int              sp_mode [SLICES];
   int              sp_percent      = 50;
+  longint          sp_low_from [SLICES];
+  longint          sp_low_to   [SLICES];
   bit              grant_1 [SLICES];
   bit              grant_2 [SLICES];
+
+  // Flits and credits presented while the mesh is in reset, none of which
+  // may be taken: 0 channel 0 only, 1 channel 1 only, 2 both by plane
+  bit              reset_flits     = 0;
+  int              reset_vc_mode   = 1;
 
   // Peer stops acknowledging this stop's markers
   bit              auto_ack        = 1;
@@ -314,9 +322,11 @@ module mistelbach_ni_tb;
       routers[p] = new(p);
     end
     for (int k = 0; k < SLICES; k++) begin
-      sp_mode[k] = 0;
-      grant_1[k] = 0;
-      grant_2[k] = 0;
+      sp_mode[k]     = 0;
+      sp_low_from[k] = 0;
+      sp_low_to[k]   = -1;
+      grant_1[k]     = 0;
+      grant_2[k]     = 0;
     end
   end
 
@@ -360,6 +370,13 @@ module mistelbach_ni_tb;
       rx_vc[p]     = routers[p].out_vc;
       rx_flit[p]   = routers[p].out_flit;
       tx_credit[p] = routers[p].out_credit;
+      if (!rst_n && reset_flits) begin
+        rx_valid[p]  = 1;
+        rx_vc[p]     = (reset_vc_mode == 2) ? p[0] : reset_vc_mode[0];
+        rx_flit[p]   = rx_vc[p] ? ack_flit($urandom_range(NUM_DESTS - 1), $urandom_range(3))
+                                : sources.custom(SLICES * $urandom_range(8, 1) + p, TYPE_STORE, 0, model.stop_id);
+        tx_credit[p] = 2'b11;
+      end
     end
 
     // Scratchpad grants
@@ -368,6 +385,7 @@ module mistelbach_ni_tb;
         0:       sp_ready[k] = 1;
         1:       sp_ready[k] = cycle[0];
         2:       sp_ready[k] = $urandom_range(99) < sp_percent;
+        4:       sp_ready[k] = cycle < sp_low_from[k] || cycle > sp_low_to[k];
         default: sp_ready[k] = 0;
       endcase
     end
@@ -966,6 +984,177 @@ module mistelbach_ni_tb;
     tick(model.idle_gap + 2);
   endtask
 
+  // A destination on the plane, with no switch pending, not sent to for a
+  // while and not in `avoid`
+  function automatic int idle_dest(int plane, int avoid [$]);
+    int start;
+    int dest;
+    bit used;
+
+    start = $urandom_range(NUM_DESTS - 1);
+    for (int i = 0; i < NUM_DESTS; i++) begin
+      dest = (start + i) % NUM_DESTS;
+      if (model.tx_plane[dest] != plane || model.tx_pending[dest]) continue;
+      if (model.tx_last[dest] >= 0 && model.tx_last[dest] + model.idle_gap + 8 > cycle) continue;
+      used = 0;
+      foreach (avoid[j]) begin
+        if (avoid[j] == dest) used = 1;
+      end
+      if (!used) return dest;
+    end
+    fail($sformatf("no idle destination on plane %0d", plane));
+    return plane;
+  endfunction
+
+  // Leaves plane p with PEER_CREDITS_VC0 - kept[p] credits: the routers keep
+  // back the credits of a burst to one destination of each plane. Planes
+  // with fewer kept credits go first, so every burst starts on a plane with
+  // the most credits and never switches.
+  task automatic set_credits(int kept [NUM_PLANES], ref int ballast [$]);
+    int order [$];
+    int dest;
+
+    `MNI_WAIT(credits_home(), 400, "the credits to come home")
+    for (int p = 0; p < NUM_PLANES; p++) begin
+      order.push_back(p);
+    end
+    order.sort() with (kept[item]);
+    ballast.delete();
+    foreach (order[i]) begin
+      if (kept[order[i]] == 0) continue;
+      dest = idle_dest(order[i], ballast);
+      ballast.push_back(dest);
+      routers[order[i]].keep[0] = kept[order[i]];
+      for (int n = 0; n < kept[order[i]]; n++) begin
+        store_push(dest, 0);
+      end
+    end
+    `MNI_WAIT(store_queue.size() == 0 && model.tx_quiet(), 200, "the bursts that keep credits back")
+    tick(6);
+  endtask
+
+  task automatic release_credits();
+    for (int p = 0; p < NUM_PLANES; p++) begin
+      routers[p].keep[0] = 0;
+    end
+  endtask
+
+  // Plane with the most credits, ties to the current plane and then to the
+  // lowest index
+  function automatic int best_plane(int kept [NUM_PLANES], int current);
+    int best;
+
+    best = current;
+    for (int p = 0; p < NUM_PLANES; p++) begin
+      if (kept[p] < kept[best]) best = p;
+    end
+    return best;
+  endfunction
+
+  // One store to an idle destination of `current` with the credits given
+  task automatic credit_case(int current, int kept [NUM_PLANES]);
+    int ballast [$];
+    int dest;
+    int best;
+    int base;
+    bit due;
+    int switches_before;
+
+    set_credits(kept, ballast);
+    dest  = idle_dest(current, ballast);
+    best  = best_plane(kept, current);
+    due   = best != current && kept[current] - kept[best] >= model.margin;
+    switches_before = model.switches;
+    base  = model.tx_count[dest];
+    store_push(dest, 0);
+    `MNI_WAIT(model.tx_count[dest] == base + 1, 40, "the store of a credit case")
+    if ((model.switches != switches_before) != due || model.tx_plane[dest] != (due ? best : current)) begin
+      fail($sformatf("credits kept %0d %0d %0d %0d, margin %0d: store to %0d on plane %0d left on plane %0d, expected %0d",
+                     kept[0], kept[1], kept[2], kept[3], model.margin, dest, current, model.tx_plane[dest],
+                     due ? best : current));
+    end
+    release_credits();
+    wait_quiet();
+  endtask
+
+  // Every plane as the current one and every other as the best, with
+  // credit differences below, at and above the margin
+  task automatic credit_matrix();
+    int kept [NUM_PLANES];
+    int switches_before;
+
+    switches_before = model.switches;
+    for (int current = 0; current < NUM_PLANES; current++) begin
+      for (int best = 0; best < NUM_PLANES; best++) begin
+        if (best == current) continue;
+        for (int delta = -1; delta <= 1; delta++) begin
+          kept[best]    = $urandom_range(7 - model.margin - 1, 0);
+          kept[current] = kept[best] + model.margin + delta;
+          for (int p = 0; p < NUM_PLANES; p++) begin
+            if (p == current || p == best) continue;
+            kept[p] = $urandom_range(7, kept[best] + (p < best ? 1 : 0));
+          end
+          credit_case(current, kept);
+        end
+      end
+    end
+
+    // Ties and random spreads
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        kept[p] = (i < 6) ? 2 * $urandom_range(3) : $urandom_range(7);
+      end
+      credit_case(i % NUM_PLANES, kept);
+    end
+    $display("switch: %0d switches in 48 credit cases with margin %0d", model.switches - switches_before, model.margin);
+  endtask
+
+  // Two stores to one destination `spacing` cycles apart, for every idle gap
+  // that the bypassed table updates decide. The routers return credits late,
+  // so the first store leaves its plane a credit short at the second's
+  // decision, which then must switch exactly when the spacing reaches the gap.
+  task automatic idle_gap_sweep();
+    int none [$];
+    int dest;
+    int plane;
+    int base;
+    int switches_before;
+    bit due;
+
+    cfg_write(REG_MARGIN, 1);
+    for (int p = 0; p < NUM_PLANES; p++) begin
+      routers[p].return_delay[0] = 9;
+    end
+    for (int gap = 0; gap <= 5; gap++) begin
+      cfg_write(REG_IDLE_GAP, gap);
+      u_ahb.idle(SNAPSHOT_WAIT);
+      take_snapshot();
+      for (int spacing = 1; spacing <= 6; spacing++) begin
+        `MNI_WAIT(credits_home(), 400, "the credits to come home")
+        plane = spacing % NUM_PLANES;
+        dest  = idle_dest(plane, none);
+        base  = model.tx_count[dest];
+        switches_before = model.switches;
+        store_push(dest, cycle + 1);
+        store_push(dest, cycle + 1 + spacing);
+        `MNI_WAIT(model.tx_count[dest] == base + 2, 60, "two stores spaced for the idle gap")
+        due = spacing >= gap;
+        if ((model.switches != switches_before) != due) begin
+          fail($sformatf("idle gap %0d: stores %0d cycles apart made %0d switches, expected %0d",
+                         gap, spacing, model.switches - switches_before, due));
+        end
+        wait_quiet();
+      end
+    end
+    for (int p = 0; p < NUM_PLANES; p++) begin
+      routers[p].return_delay[0] = 1;
+    end
+    cfg_write(REG_IDLE_GAP, SWITCH_GAP);
+    cfg_write(REG_MARGIN, RESET_MARGIN);
+    u_ahb.idle(SNAPSHOT_WAIT);
+    take_snapshot();
+  endtask
+
   task automatic test_switch();
     int  dest;
     int  plane;
@@ -1017,6 +1206,14 @@ module mistelbach_ni_tb;
     end
     routers[plane].release_held(0, cycle + 1, 3);
     wait_quiet();
+
+    // Plane choice and idle gap
+    credit_matrix();
+    cfg_write(REG_MARGIN, 1);
+    u_ahb.idle(SNAPSHOT_WAIT);
+    take_snapshot();
+    credit_matrix();
+    idle_gap_sweep();
 
     // Switches in both directions
     all_sources();
@@ -1121,6 +1318,51 @@ module mistelbach_ni_tb;
   // Run: drain_queue
   // ==========================================================================
 
+  // A source of every index of each slice waits with its drain pending while
+  // the engine takes a source of lower index. The two markers arrive a cycle
+  // apart and the grant falls for one cycle near the second, so that both
+  // are decided before the first drain takes its slot.
+  task automatic pending_pairs();
+    int     lower;
+    int     upper;
+    int     old_lower;
+    int     old_upper;
+    int     fresh;
+    longint start;
+    longint marker_at;
+
+    for (int index = 1; index < sources_per_slice(SLICES); index++) begin
+      for (int offset = 1; offset <= 3; offset++) begin
+        start = cycle + 2;
+        for (int k = 0; k < SLICES; k++) begin
+          upper = k + SLICES * index;
+          do begin
+            lower = k + SLICES * $urandom_range(index - 1);
+          end while (lower == model.stop_id && index > 1);
+          if (upper >= NUM_STOPS || upper == model.stop_id || lower == model.stop_id) continue;
+
+          // One held line each, on a plane that carries neither marker
+          old_lower = sources.plane[lower];
+          old_upper = sources.plane[upper];
+          fresh     = 0;
+          while (fresh == old_lower || fresh == old_upper) fresh++;
+          void'(sources.begin_switch(lower, fresh));
+          void'(sources.begin_switch(upper, fresh));
+          marker_at = start + 8 * k + 5;
+          present(fresh, 0, sources.store(lower), marker_at - 5);
+          present(fresh, 0, sources.store(upper), marker_at - 4);
+          present(old_lower, 0, sources.marker(lower, sources.epoch[lower]), marker_at);
+          present(old_upper, 0, sources.marker(upper, sources.epoch[upper]), marker_at + 1);
+          sp_mode[k]     = 4;
+          sp_low_from[k] = marker_at + offset;
+          sp_low_to[k]   = marker_at + offset;
+        end
+        wait_quiet();
+      end
+    end
+    set_sp_mode(0);
+  endtask
+
   task automatic test_drain_queue();
     int     chosen [4];
     int     old_plane [4];
@@ -1167,6 +1409,9 @@ module mistelbach_ni_tb;
 
       wait_quiet();
     end
+
+    // Drains pending in pairs
+    pending_pairs();
 
     finish_test();
   endtask
@@ -1229,6 +1474,8 @@ module mistelbach_ni_tb;
     inject_errors(1);
     tick(100);
     if (writes % 2 != 1) fail("first mesh reset is not after an odd number of writes");
+    reset_flits   = 1;
+    reset_vc_mode = 1;
     mesh_reset_in_traffic();
     tick(300);
     u_ahb.idle(STATUS_WAIT);
@@ -1243,6 +1490,7 @@ module mistelbach_ni_tb;
     inject_errors(2);
     tick(50);
     if (writes % 2 != 0) fail("second mesh reset is not after an even number of writes");
+    reset_vc_mode = 0;
     mesh_reset_in_traffic();
     set_sp_mode(2);
     tick(300);
@@ -1254,8 +1502,10 @@ module mistelbach_ni_tb;
     // Initialization without traffic (finding 7)
     // The paths that switched above must start again from their initial
     // plane and epoch.
+    reset_vc_mode = 2;
     mesh_reset_assert();
     mesh_reset_release();
+    reset_flits = 0;
     `MNI_WAIT(mesh_up, READY_LIMIT + 10, "st_ready after a mesh reset with no traffic")
     tick(100);
     foreach (tx_dests[i]) begin
@@ -1411,12 +1661,179 @@ module mistelbach_ni_tb;
       wait_quiet();
     end
 
+    // Second write while a snapshot is on its way, back to back and then
+    // with idle cycles between the two
+    for (int spacing = 0; spacing <= 9; spacing += 3) begin
+      requests.delete();
+      requests.push_back(ahb_write(REG_STOP_ID, STOP + 3));
+      for (int i = 0; i < spacing; i++) begin
+        requests.push_back(ahb_read(REG_CTRL));
+        requests[i + 1].select = 0;
+      end
+      requests.push_back(ahb_write(REG_STOP_ID, STOP));
+      u_ahb.run(requests, rdata);
+      model.register_write(REG_STOP_ID, STOP);
+      u_ahb.idle(SNAPSHOT_WAIT);
+      take_snapshot();
+      for (int k = 0; k < SLICES; k++) begin
+        source = pick_source(k, none);
+        present(sources.plane[source], 0, sources.store(source), cycle + 1);
+        store_push(5 + k, 0);
+      end
+      wait_quiet();
+    end
+
     finish_test();
   endtask
 
   // ==========================================================================
   // Run: backpressure
   // ==========================================================================
+
+  // Acknowledgements pile up behind channel-1 credits held at zero. Markers
+  // of every slice's sources use up the credits and the offer registers,
+  // then markers of one slice's sources, each with nothing held, fill that
+  // slice's queue. Every acknowledgement must leave exactly once after the
+  // credits return.
+  task automatic ack_pileup();
+    int source;
+    int old_plane;
+    int slice;
+    int filler;
+    int avoid [$];
+
+    // Enough markers to send every channel-1 credit and fill every offer,
+    // then six for the slice under test, more than its queue holds
+    filler = NUM_PLANES * (PEER_CREDITS_VC1 + 1);
+    for (int k = 0; k < SLICES; k++) begin
+      avoid.delete();
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        routers[p].hold[1] = 1;
+      end
+      for (int i = 0; i < filler + 6; i++) begin
+        slice  = (i < filler) ? i % SLICES : k;
+        source = pick_source(slice, avoid);
+        avoid.push_back(source);
+        old_plane = sources.begin_switch(source, (sources.plane[source] + 1 + i % 3) % NUM_PLANES);
+        present(old_plane, 0, sources.marker(source, sources.epoch[source]), cycle + 2 + i + (i >= filler ? 8 : 0));
+      end
+      tick(filler + 40);
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        if (routers[p].outstanding[1] != PEER_CREDITS_VC1) begin
+          fail($sformatf("plane %0d used %0d of its %0d channel-1 credits", p, routers[p].outstanding[1],
+                         PEER_CREDITS_VC1));
+        end
+      end
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        routers[p].release_held(1, cycle + 1 + p, 1 + k);
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // Every destination number switches and then fills its quota between
+  // stores to the others of its group, so each count is kept in the table
+  // of pending switches and read back. In the first pass each destination's
+  // last store of the quota goes alone and is acknowledged once the path is
+  // idle; in the second its next store waits on the quota until the
+  // acknowledgement. A group's plane keeps credits back so that its
+  // destinations must switch, which they cannot while a switch is pending.
+  localparam int SWEEP_GROUP = 16;
+  localparam int SWEEP_KEEP  = 5;
+
+  task automatic sweep_group(int plane, int group [$], bit idle_acks);
+    int base [$];
+
+    // Credits kept back by a burst to the first destination
+    `MNI_WAIT(credits_home(), 400, "the credits to come home")
+    routers[plane].keep[0] = SWEEP_KEEP;
+    for (int n = 0; n < SWEEP_KEEP; n++) begin
+      store_push(group[0], 0);
+    end
+    `MNI_WAIT(store_queue.size() == 0 && model.tx_quiet(), 100, "the burst that keeps credits back")
+    tick(model.idle_gap + 4);
+    foreach (group[i]) begin
+      base.push_back(model.tx_count[group[i]]);
+    end
+
+    // Switches, spaced so that the markers find credits
+    foreach (group[i]) begin
+      store_push(group[i], cycle + 1 + 3 * i);
+    end
+    `MNI_WAIT(store_queue.size() == 0 && model.tx_quiet(), 200, "the switches of a group")
+    foreach (group[i]) begin
+      if (!model.tx_pending[group[i]] || model.tx_plane[group[i]] == plane) begin
+        fail($sformatf("destination %0d did not switch away from plane %0d", group[i], plane));
+      end
+    end
+
+    // The rest of the quota, interleaved
+    for (int round = 1; round < QUOTA_LINES - (idle_acks ? 1 : 0); round++) begin
+      foreach (group[i]) begin
+        store_push(group[i], 0);
+      end
+    end
+    `MNI_WAIT(store_queue.size() == 0 && model.tx_quiet(), 200, "the quota of a group")
+
+    // Last store of the quota alone, then the acknowledgement
+    if (idle_acks) begin
+      foreach (group[i]) begin
+        store_push(group[i], 0);
+        `MNI_WAIT(store_queue.size() == 0 && model.tx_quiet(), 40, "the last store of a quota")
+        tick(2);
+        present(i % NUM_PLANES, 1, ack_flit(group[i], model.tx_epoch[group[i]]), cycle + 1);
+        tick(4);
+      end
+    end
+
+    // One store more each, which waits on the quota if not acknowledged
+    foreach (group[i]) begin
+      store_push(group[i], 0);
+    end
+    if (!idle_acks) begin
+      foreach (group[i]) begin
+        present((i + 2) % NUM_PLANES, 1, ack_flit(group[i], model.tx_epoch[group[i]]), cycle + 16 + 5 * i);
+      end
+    end
+    wait_quiet();
+    foreach (group[i]) begin
+      if (model.tx_count[group[i]] != base[i] + QUOTA_LINES + 1) begin
+        fail($sformatf("destination %0d sent %0d stores of the %0d of its group", group[i],
+                       model.tx_count[group[i]] - base[i], QUOTA_LINES + 1));
+      end
+    end
+    routers[plane].keep[0] = 0;
+  endtask
+
+  task automatic destination_sweep();
+    int members [NUM_PLANES][$];
+    int group   [$];
+    int switches_before;
+
+    auto_ack = 0;
+    switches_before = model.switches;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        members[p].delete();
+      end
+      for (int d = 0; d < NUM_DESTS; d++) begin
+        members[model.tx_plane[d]].push_back(d);
+      end
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        while (members[p].size() > 0) begin
+          group.delete();
+          while (group.size() < SWEEP_GROUP && members[p].size() > 0) begin
+            group.push_back(members[p].pop_front());
+          end
+          sweep_group(p, group, pass == 0);
+        end
+      end
+    end
+    auto_ack = 1;
+    wait_quiet();
+    $display("backpressure: %0d switches over all %0d destinations", model.switches - switches_before, NUM_DESTS);
+    check_counters("acknowledgements across every destination");
+  endtask
 
   task automatic test_backpressure();
     int dest;
@@ -1511,6 +1928,9 @@ module mistelbach_ni_tb;
       wait_quiet();
     end
     auto_ack = 1;
+
+    ack_pileup();
+    destination_sweep();
 
     finish_test();
   endtask

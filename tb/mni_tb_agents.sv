@@ -36,7 +36,8 @@ package mni_tb_agents;
 
   // Sends flits toward the block under the block's credits with a credit
   // turnaround of two cycles, and takes the block's flits into buffers of
-  // the peer's depth, returning each credit after a set delay.
+  // the peer's depth, returning each credit after a set delay. A hold keeps
+  // every credit back, and `keep` the given number of them.
   class plane_router;
 
     int       plane;
@@ -58,6 +59,7 @@ package mni_tb_agents;
     int       outstanding  [2];
     int       return_delay [2];
     bit       hold         [2];
+    int       keep         [2];
     longint   due          [2][$];
     bit [1:0] out_credit;
 
@@ -68,6 +70,8 @@ package mni_tb_agents;
       return_delay[1] = 1;
       hold[0]         = 0;
       hold[1]         = 0;
+      keep[0]         = 0;
+      keep[1]         = 0;
       quiet           = 0;
       reset();
     endfunction
@@ -157,7 +161,7 @@ package mni_tb_agents;
     function void drive(longint cycle, bit mesh_up);
       out_credit = '0;
       for (int vc = 0; vc < 2; vc++) begin
-        if (!hold[vc] && due[vc].size() > 0 && due[vc][0] <= cycle) begin
+        if (!hold[vc] && outstanding[vc] > keep[vc] && due[vc].size() > 0 && due[vc][0] <= cycle) begin
           void'(due[vc].pop_front());
           outstanding[vc]--;
           out_credit[vc] = 1;
