@@ -48,4 +48,5 @@ A8     a3_routing            placement   -15.8   -38.2     --      --         --
 A8     a3_routing            tree        -29.1   -495.2    +5.4    --         --     23,433
 A8     a3_routing            global      +2.5    0.0       +4.6    0          --     23,892
 A8     a3_routing            routed      +8.6    0.0       +0.7    0          0      23,892
+B1     a2_outline            placement   +4.8    0.0       --      --         --     21,830
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========

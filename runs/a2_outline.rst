@@ -196,3 +196,13 @@ the ECO, since its hold buffers grew by less than those of run A5. Run A7, on
 a later netlist of 95,504 cells and 40,123 flops, came to 49.91% routed and
 50.21% after the ECO, so the RTL had used up the half point by then. A change
 of 1% in the routed cells moves revision A's utilization by 0.33 points.
+
+Run B1 placed revision B (``make place REVISION=B``) on the next netlist
+(40,167 flops). Its outline is 434.59 x 154.44 um (2.81:1), utilization at
+placement is 54.2%, WNS +4.8 ps, and the routing estimate of the top 1% is
+1.01 of the target. With the growth of run A8 (9.9% from placement to
+routing) revision B would route at about 57.6%. ``check_floorplan.py
+--revision B`` passed. A comparison of the two placed DEFs, pin by pin, found
+every north, south and west signal pin of revision B at the coordinates and
+on the layer of revision A, and every east pin at the same height and layer.
+Only the supply pins differ, because the M7 straps over the strip go with it.

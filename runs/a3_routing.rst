@@ -16,7 +16,7 @@ the clock tree, global and detailed routing and the ECO round, and for
 to A5 use the outline of run A3 and runs A6 to A8 that of run A6 (record of
 runs A1t to A3 and A6). The RTL changed between most runs, so each run starts
 from its own netlist. Sign-off was not run on these layouts, only its early
-check on the placements of runs A4, A5 and A7.
+check on the placements of runs A4, A5, A7 and A8.
 
 =====  =======  ======  ===========================================
 Run    Cells    Flops   Netlist and outline
@@ -157,13 +157,29 @@ that the builder could delay the branches behind these gates for the late
 input. It found nothing to gain within its skew bound and built the same
 tree, with the same slacks, so the option was not kept.
 
-6. Not checked
-==============
+6. Early sign-off check
+=======================
 
-The whole sign-off was not run, so slack at sign-off's own extraction, clock
-slew, port skew, IR drop and the GDS checks are unknown. Router DRC markers
-come from the router's own checker. The router warned that metal lies within
-the spacing of an abutting block at one east pin (``hclk`` on M4).
+``make early`` runs sign-off's early check on the placed DEF. On run A4 it
+failed the ``sdc`` check on 9 of 21 items, all in the project's own files:
+
+::
+
+    fail input_delay/func: hresetn: no [[timing.port]] gives input_ns (the SDC has [0, 1.1] ns ...)
+    fail read/shift: constraints/shift.sdc:64, constraints/shift.sdc:65: set_input_delay not allowed
+         on output port 'ahb_hreadyout'
+    fail input_delay/shift: ahb_haddr[10], ... and 3318 more: no [[timing.port]] gives input_ns
+
+The shift constraints put input delays on every ``ahb_*`` port and output
+delays on every ``ahb_*`` port, whichever way it points, and now select them
+by direction. The sign-off configuration had no budget for the resets, the
+scan ports, the clock drivers or any port in shift mode. It now gives them,
+with the SDC's figures: ``rst_n`` 0 to 0.2 ns, ``hresetn`` 0 to 1.1 ns, scan
+ports 0 to 0.1 ns in ``func``, and 0 to 2 ns on every port in ``shift``. On
+the placements of runs A5, A7 and A8 the early check then passed all 21 items
+of ``sdc``, with ``lock``, ``placement``, ``exceptions`` and ``constrained``
+(SIGNOFF PARTIAL, 16 to 20 min). ``make check-floorplan`` passed on every placement
+of runs A3 to A8, and on the routed DEF of run A8 (49.4%).
 
 7. Runs A6 to A8
 ================
@@ -201,3 +217,15 @@ Global routing left 38 gcell edges above the adjusted capacity, all with free
 tracks. Detailed routing took 1 min 37 s with no violation. The routed design
 holds 26,970 hold buffers (1,683 um2) and 2,053 clock buffers, and 8.3% of
 its cells are SLVT.
+
+``make final`` then wrote the final database, netlist and SPEF of run A8 and
+merged its GDS (294 cells). ``make picture`` draws the final DEF into
+``build/flow/A/layout.png``.
+
+8. Not checked
+==============
+
+The whole sign-off was not run, so slack at sign-off's own extraction, clock
+slew, port skew, IR drop and the GDS checks are unknown. Router DRC markers
+come from the router's own checker. The router warned that metal lies within
+the spacing of an abutting block at one east pin (``hclk`` on M4).
