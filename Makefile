@@ -138,9 +138,9 @@ include tools/equiv.mk
 # Each step runs even when an earlier one fails, except where it needs the
 # earlier one's database; the last line counts them.
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS    := function synth final check-floorplan early check-flow equiv check-cases
+CI_STEPS    := function synth final check-floorplan early check-flow check-vt equiv check-cases
 
-.PHONY: ci ci-function check-flow check-cases
+.PHONY: ci ci-function check-flow check-cases check-vt
 
 ci:
 	@passed=0; failed=0; \
@@ -171,3 +171,8 @@ check-flow: $(FLOW_DIR)/6_final.gds
 check-cases:
 	! $(PYTHON) scripts/check_flow.py --dir tests/cases/check_flow_bad --pending /dev/null
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --revision A --settings flow/settings.tcl
+	! $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_bad.v
+
+# SLVT share of the final netlist, at most 35% of the logic cells
+check-vt: $(FLOW_DIR)/6_final.gds
+	$(PYTHON) scripts/check_vt_share.py $(FLOW_DIR)/6_final.v
