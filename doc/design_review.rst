@@ -9,7 +9,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading of the plan added five cases.
 Each finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. A
-case that is not yet covered says so.
+case that is not yet covered says so. Every bench run named here passes on the
+current RTL, and the mutant check catches 29 of 30 mutants of the whole design
+and 20 of 20 in control logic.
 
 .. table:: Findings of the first review
 
@@ -38,17 +40,20 @@ case that is not yet covered says so.
    7   Branch enables miss late credits and table          high     Credit counters on local gates, initialization   The closed-branch assertion in
        initialization, so credits leak and tables stay              in every enable, and an assertion that no        every unit, in every bench run.
        uninitialized.                                               register of a closed branch would change.
-   8   Utilization sized from synthesis reads high after   high     The outline is sized from a placed and repaired  Floorplan check on the routed
-       routing growth, and an exact 3:1 in A makes B 2.6:1.         trial, A near 3.2:1.                             design of both revisions. Not
-                                                                                                                     yet run.
-   9   The link band holds half the cell area in a quarter medium   Link band set from its contents, request buffer  Placement run record with the
-       of the height.                                               entries may move into the macro channels.        density map. Not yet run.
-   10  North pin slots run out on M5 and M7.               medium   M3 as a third pin layer, M7 straps short of the  Pin placement in the floorplan
-                                                                    pin zone, plane pins over the control column.    check, north-edge overflow.
+   8   Utilization sized from synthesis reads high after   high     The outline is sized from a placed and repaired  Floorplan check on routed run
+       routing growth, and an exact 3:1 in A makes B 2.6:1.         trial, A at 3.27:1 and B at 2.81:1.              A8 (49.4%). Revision B placed
+                                                                                                                     only (run B1).
+   9   The link band holds half the cell area in a quarter medium   Link band set from its contents, request buffer  Runs A2 and A3: link band 70.2
+       of the height.                                               entries may move into the macro channels.        um, densest column 58%, no
+                                                                                                                     global-route overflow.
+   10  North pin slots run out on M5 and M7.               medium   M3 as a third pin layer, M7 straps short of the  Floorplan check on every run,
+                                                                    pin zone, plane pins over the control column.    no overflow at the north edge
+                                                                                                                     (run A8).
    11  ``sp<k>_ready`` cannot stop the output stage in its medium   Ready registered at the pin with a two-entry     Bench run ``backpressure`` and
        own cycle.                                                   skid buffer. See case 1 of the second reading.   the ready path in placed timing.
-   12  Two slices remove about 14% of cells, not a third.  low      The split is recorded and cells are counted by   First synthesis run record.
-                                                                    unit at the first synthesis.
+   12  Two slices remove about 14% of cells, not a third.  low      The split is recorded and cells are counted by   First synthesis run record;
+                                                                    unit at the first synthesis.                     four slices kept for the
+                                                                                                                     384 GB/s goal.
    === =================================================== ======== ================================================ =================================
 
 .. table:: Cases of the second reading

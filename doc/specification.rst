@@ -454,17 +454,46 @@ revision B's width holds the trackers, the path table, the match arbiters, the
 transmit decision and the clock root with the branch gates. The header column
 sits beside it.
 
+The outline is sized from a placed and repaired trial of revision A, because
+cells grow by about 12% from placement to the routed design and utilization is
+measured on the routed design (cells, taps and macros over the core). The
+following table gives the derivation, with half a point kept for RTL changes.
+
+.. table:: Outline derivation
+
+   ============================================= ===========================
+   Quantity                                      Figure
+   ============================================= ===========================
+   Standard cells placed                         21,370 um2
+   Growth to the routed design                   12%
+   Standard cells routed                         23,934 um2
+   Register files                                12,921 um2
+   Core of revision A at 49.5%                   75,080 um2
+   Core of revision B at 57.5%                   64,550 um2
+   Column width, 83 steps of 0.432 um            35.856 um
+   Control column, two column widths             71.712 um
+   Core width of revision B, 12 column widths    430.272 um
+   Core height, 556 rows                         150.12 um
+   East strip, 162 steps of 0.432 um             69.984 um
+   Outline of revision A                         504.58 x 154.44 um, 3.27:1
+   Outline of revision B                         434.59 x 154.44 um, 2.81:1
+   ============================================= ===========================
+
+Revision B's width is 50/58 of revision A's, so revision B stays at 2.8:1 or
+more only if revision A is at 3.25:1 or more. The bands, from north to south,
+are listed below.
+
 .. table:: Bands, north to south
 
-   ============== =========== ===================================================
-   Band           Height      Contents
-   ============== =========== ===================================================
-   link           about 50 um plane buffers and transmit output registers of the
-                              column's bits, under their pins
-   macro          67.2 um     the column's four hold macros as two facing pairs,
-                              with slice registers and crossbar between them
-   output         about 15 um output registers and skid buffers, above their pins
-   ============== =========== ===================================================
+   ============== ========= ===================================================
+   Band           Height    Contents
+   ============== ========= ===================================================
+   link           70.20 um  plane buffers, transmit output registers and store
+                            slots of the column's bits, under their pins
+   macro          69.12 um  the column's four hold macros as two facing pairs,
+                            with slice registers and crossbar between them
+   output         10.80 um  output registers and skid buffers, above their pins
+   ============== ========= ===================================================
 
 Plane-link pins lie on the north edge by column, on M3, M5 and M7. The
 scratchpad ports lie south in the same column order, the store port and scan
