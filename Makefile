@@ -6,6 +6,7 @@
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include checks/checks.mk
 
 TOP        := mistelbach_ni
 REVISION   ?= A
@@ -176,3 +177,24 @@ check-cases:
 # SLVT share of the final netlist, at most 35% of the logic cells
 check-vt: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_DIR)/6_final.v
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of revision A, then the project's own checks of what the
+# command does not measure. Outside CI: it takes about an hour.
+SIGNOFF_OWN := check-floorplan check-flow check-vt scan-flush reset-x check-cases
+
+.PHONY: signoff
+
+signoff: $(FLOW_DIR)/6_final.gds
+	@passed=0; failed=0; \
+	if $(SIGNOFF) run $(CONFIG) -j 2 --out build/signoff/$(TOP); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	for step in $(SIGNOFF_OWN); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

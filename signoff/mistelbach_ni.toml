@@ -101,6 +101,28 @@ from   = ["u_cfg.config_hold", "u_cfg.status_hold"]
 reason = "snapshots held still while the request toggle crosses, and taken on the synchronized toggle"
 
 # ============================================================================
+# Inputs the design does not read
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["st_header[8]", "st_header[9]", "st_header[10]", "st_header[11]", "st_header[12]", "st_header[13]",
+          "st_header[14]", "st_header[15]", "st_header[16]", "st_header[17]", "st_header[18]", "st_header[19]"]
+reason = "the interface fills the header's source, type and epoch fields itself"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hsize", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every access is taken as a 32-bit word access, and a sequential transfer is treated as a non-sequential one"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has bits above 15"
+
+# ============================================================================
 # Power
 # ============================================================================
 
