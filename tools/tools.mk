@@ -8,10 +8,12 @@ LAYPNR        ?= laypnr
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 SIGNOFF       ?= signoff
+POPPY         ?= poppy
 PYTHON        ?= python3
 
 SYNTH_THREADS ?= 8
 PNR_THREADS   ?= 8
+SIM_THREADS   ?= 4
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
@@ -25,3 +27,10 @@ LAYOUT     = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # Pictures, in the viewer drawn offscreen; the script ends the session
 PICTURE    = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash
+
+# Four-state simulation: TOP FILES.. +PLUSARGS. The kit's cell models run
+# without their specify blocks, so a netlist simulates with zero delay.
+SIMULATE   = $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 --top
+
+# The testbench runs in the same simulator
+SIM        = $(SIMULATE)
