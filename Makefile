@@ -8,6 +8,8 @@ include tools/tools.mk
 -include tb/tb.mk
 -include checks/checks.mk
 
+.DEFAULT_GOAL := all
+
 TOP        := mistelbach_ni
 REVISION   ?= A
 CONFIG     := signoff/$(TOP).toml
@@ -49,7 +51,7 @@ $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v
 $(eval $(call stamp,$(SYNTH_DIR)/synth.sha256,$(RTL_FILES) tools/synth.tcl constraints/func.sdc tools/tools.mk,,$(RTL_FILES)))
 $(eval $(call stamp,$(FLOW_DIR)/floorplan.sha256,$(SYNTH_DIR)/$(TOP).v $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl,settings.tcl Floorplan Macros Pins Taps Scan,$(REVISION)))
 $(eval $(call stamp,$(FLOW_DIR)/place.sha256,$(FLOW_DIR)/floorplan.sha256 flow/place.tcl flow/scan_stitch.tcl,Placement))
-$(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl,Clock))
+$(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl flow/scan_order.tcl,Clock))
 $(eval $(call stamp,$(FLOW_DIR)/route.sha256,$(FLOW_DIR)/cts.sha256 flow/route.tcl,Routing))
 $(eval $(call stamp,$(FLOW_DIR)/eco.sha256,$(FLOW_DIR)/route.sha256 flow/eco.tcl,ECO))
 $(eval $(call stamp,$(FLOW_DIR)/final.sha256,$(FLOW_DIR)/eco.sha256 flow/finish.tcl flow/gds_merge.py,))
@@ -184,7 +186,7 @@ check-vt: $(FLOW_DIR)/6_final.gds
 
 # The whole sign-off of revision A, then the project's own checks of what the
 # command does not measure. Outside CI: it takes about an hour.
-SIGNOFF_OWN := check-floorplan check-flow check-vt scan-flush reset-x check-cases
+SIGNOFF_OWN := check-floorplan check-flow check-vt scan-flush reset-x check-cases check-cases-own
 
 .PHONY: signoff
 
