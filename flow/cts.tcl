@@ -181,12 +181,44 @@ for {set pass 0} {$pass < $macro_tap_moves} {incr pass} {
 }
 
 # ============================================================================
+# Scan chains by clock arrival
+# ============================================================================
+
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
+# ============================================================================
 # Port budgets on the built tree, and repair
 # ============================================================================
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Inputs hold from the mean clock arrival, and a plane input bit feeds eight
+# buffer entries, which hold repair would pad one by one. A chain of hold
+# cells after the port serves them all. It is sized for the worst sink within
+# the port's setup slack, and repair pads what remains.
+set port_chains {}
+foreach port [all_inputs -no_clocks] {
+    set hold  [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup] || $hold >= $hold_margin} continue
+    set cells [expr {min(int(ceil(($hold_margin - $hold) / $port_delay_fast)), int(floor(($setup - $port_delay_reserve) / $port_delay_slow)))}]
+    if {$cells > 0} {
+        lappend port_chains [get_full_name $port] $cells
+    }
+}
+set port_cells 0
+foreach {name cells} $port_chains {
+    set net [get_nets [string map {\[ \\[ \] \\]} [[[$block findBTerm $name] getNet] getName]]]
+    for {set index 0} {$index < $cells} {incr index} {
+        insert_buffer -buffer_cell $port_delay_cell -net $net -buffer_name port_delay -net_name port_delay
+    }
+    incr port_cells $cells
+}
+puts "port delay: [expr {[llength $port_chains] / 2}] ports, $port_cells cells"
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin

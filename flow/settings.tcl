@@ -144,6 +144,13 @@ set macro_buffer_delay 50
 set macro_tap_moves  1
 set hold_buffer_percent 40
 
+# Hold cell of the input port chains, with its delay at the fast and slow
+# corners and the setup slack that a port keeps
+set port_delay_cell    HB4xp67_ASAP7_75t_R
+set port_delay_fast    35
+set port_delay_slow    85
+set port_delay_reserve 60
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -48,5 +48,11 @@ A8     a3_routing            placement   -15.8   -38.2     --      --         --
 A8     a3_routing            tree        -29.1   -495.2    +5.4    --         --     23,433
 A8     a3_routing            global      +2.5    0.0       +4.6    0          --     23,892
 A8     a3_routing            routed      +8.6    0.0       +0.7    0          0      23,892
+A9     a4_hold               placement   +17.3   0.0       --      --         --     21,877
+A9s    a4_hold               tree        +19.8   0.0       +5.0    --         --     23,294
+A9     a4_hold               tree        -5.9    -5.9      +5.8    --         --     23,246
+A9     a4_hold               global      +2.7    0.0       +5.9    0          --     23,676
+A9     a4_hold               routed      +9.3    0.0       -2.1    0          0      23,676
+A9     a4_hold               ECO         +9.4    0.0       +7.4    0          0      23,898
 B1     a2_outline            placement   +4.8    0.0       --      --         --     21,830
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========
