@@ -132,7 +132,9 @@ dict for {name pins} $macro_nets {
         }
     }
     set buffer [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
-    set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+    # The net takes a name of its own: a netlist reader refuses a cell and a
+    # wire of one name.
+    set tap_net [odb::dbNet_create $block macro_clock_net_$index]
     $tap_net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $tap_net
