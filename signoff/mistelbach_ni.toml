@@ -6,10 +6,14 @@
 include = "signoff/mistelbach_ni.limits.toml"
 design  = "design.json"
 
+# The flow folder; -D layout=NAME judges a layout built into build/flow/NAME
+[vars]
+layout = "A"
+
 [files]
 synth = "build/synth/mistelbach_ni.v"
-def   = "build/flow/A/6_final.def"
-gds   = "build/flow/A/6_final.gds"
+def   = "build/flow/$layout/6_final.def"
+gds   = "build/flow/$layout/6_final.gds"
 
 # ============================================================================
 # Modes
