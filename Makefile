@@ -170,11 +170,16 @@ check-flow: $(FLOW_DIR)/6_final.gds
 	$(LAYOUT) -log $(FLOW_DIR)/6_checks.log flow/checks.tcl > /dev/null
 	$(PYTHON) scripts/check_flow.py --dir $(FLOW_DIR)
 
-# The project's own checks must fail on their kept bad cases
-check-cases:
+# The project's own checks must fail on their kept bad cases; the proof of
+# the final netlist must fail on a copy with one NOR gate made a NAND
+check-cases: $(FLOW_DIR)/6_final.gds
 	! $(PYTHON) scripts/check_flow.py --dir tests/cases/check_flow_bad --pending /dev/null
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --revision A --settings flow/settings.tcl
 	! $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_bad.v
+	mkdir -p build/cases
+	sed '0,/^\(\s*\)NOR2x1_ASAP7_75t_R /s//\1NAND2x1_ASAP7_75t_R /' $(FLOW_DIR)/6_final.v > build/cases/final_swapped.v
+	! cmp -s $(FLOW_DIR)/6_final.v build/cases/final_swapped.v
+	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/cases/final_swapped.v EQUIV_DIR=build/equiv_bad
 
 # SLVT share of the final netlist, at most 35% of the logic cells
 check-vt: $(FLOW_DIR)/6_final.gds
