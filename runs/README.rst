@@ -55,4 +55,5 @@ A9     a4_hold               global      +2.7    0.0       +5.9    0          --
 A9     a4_hold               routed      +9.3    0.0       -2.1    0          0      23,676
 A9     a4_hold               ECO         +9.4    0.0       +7.4    0          0      23,898
 B1     a2_outline            placement   +4.8    0.0       --      --         --     21,830
+A10    a5_signoff            ECO         +9.4    0.0       +7.4    0          0      23,898
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========

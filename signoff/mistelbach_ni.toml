@@ -91,13 +91,20 @@ load_ff   = 4
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn", "rst_n"]
-reason = "each domain sees the other's reset only as a level through a two-stage synchronizer"
+from   = ["hresetn"]
+to     = ["u_cfg.u_config_reset_sync.stage1"]
+reason = "the mesh domain sees the configuration reset only as a level through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg.config_request", "u_cfg.config_ack", "u_cfg.snapshot_wanted", "u_cfg.status_request", "u_cfg.status_ack"]
-reason = "toggles and levels of the configuration and status handshakes"
+from   = ["rst_n"]
+to     = ["u_cfg.u_mesh_reset_sync.stage1"]
+reason = "the configuration domain sees the mesh reset only as a level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.config_request", "u_cfg.config_ack", "u_cfg.cfg_ready", "u_cfg.status_request", "u_cfg.status_ack"]
+reason = "toggles of the configuration and status handshakes, and the level that asks for a snapshot after a mesh reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,6 +132,14 @@ names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]"
           "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
           "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has bits above 15"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp",
+          "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]",
+          "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]",
+          "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "the slave has no wait states and never answers with an error, and no register has bits above 15"
 
 # ============================================================================
 # Power
