@@ -15,9 +15,11 @@ SYNTH_THREADS ?= 8
 PNR_THREADS   ?= 8
 SIM_THREADS   ?= 4
 
+# The flow scripts' kit platform, where the machine installs it
+FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
-export PLATFORM_DIR SYNTH_THREADS PNR_THREADS
+export FLOW_HOME PLATFORM_DIR SYNTH_THREADS PNR_THREADS
 
 # Synthesis: OUT_FOLDER TOP SDC RTL_FILES..
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
