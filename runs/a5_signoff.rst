@@ -73,7 +73,9 @@ overflow, no router marker). The following table gives its checks.
    rtl         pass     6 of 6, final netlist against the RTL, 1,749 s
    structure   fail     18 constant outputs not listed
    crossings   fail     2 of 5; one crossing not listed, one entry too wide
-   power, ir   --       not ended when the session closed
+   power       pass     4 of 4, 2,481 s; activity of the workload run
+                        without cell delays, register files at 2.5 mW each
+   ir          --       not ended when the session closed
    =========== ======== ======================================================
 
 The constant outputs are ``ahb_hreadyout``, ``ahb_hresp`` and
@@ -101,6 +103,7 @@ until one passes.
 ==========
 
 Slack and clocks in both modes, electrical, DRC, routing, gate simulation,
-power, IR drop and the goals were not judged on either layout. The project's
+IR drop and the goals were not judged on either layout, and the power figure
+of run A10 was not read before the session closed. The project's
 own equivalence proof of run A10 (``make equiv``) passed: the synthesized
 netlist against the RTL, and the final netlist against the synthesized one.
