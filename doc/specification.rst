@@ -80,6 +80,13 @@ entry blocks no other slice. Order is kept because a slice takes the entries
 of one source oldest first. A slice takes part in the match only when its
 admission rule (section 3.3) holds.
 
+With sources spread evenly in time over the slices, as in the workload, the
+four slices take four stores per cycle (384 GB/s). With sources drawn
+independently at random, two planes often offer entries to one slice in the
+same cycle, and a trial of the match with eight-entry buffers reached about
+3.3 stores per cycle. The required 384 GB/s therefore holds for the evenly
+spread traffic that the workload defines.
+
 The slice reads the source's tracker entry and decides:
 
 .. table:: Receive decision per source state

@@ -50,8 +50,8 @@ equivalence proof of the final netlist, the scan shift simulation, the reset
 check of control outputs, and the floorplan, flow and SLVT checks.
 
 Open: the whole sign-off of revision A has not completed (structure and
-crossings failed on configuration entries that are now corrected, and slack,
-DRC, power and IR drop were not judged), the routed design holds about
+crossings failed on configuration entries that are now corrected, power
+passed, and slack, DRC, gate simulation and IR drop were not judged), the routed design holds about
 22,000 hold cells in 134,500 cells, which is near what the sign-off command
 fits on this machine, and revision B, the hand-off views, the idle power
 script and RTL freeze are still to come. The run records in runs/ give the
