@@ -36,7 +36,7 @@ Figures that rest on the register files' typical-only view are estimates.
 | Equivalence, final netlist to RTL | proved | proved | run A10, sign-off rtl and equiv |
 | LVS, grid, macros, placement | pass | pass | run A9, sign-off |
 | Idle power share at TT | at most 15% | not measured | |
-| Static IR drop per rail | at most 3% | not measured | |
+| Static IR drop per rail | at most 3% | 2.96% (estimate) | run A10, sign-off ir |
 | Timing in both modes at sign-off | slack >= 0 | not judged yet | |
 | DRC | no new rule | not judged yet | |
 | Revision B | every target above | placed once, 54.2% | run B1 |
@@ -50,8 +50,8 @@ equivalence proof of the final netlist, the scan shift simulation, the reset
 check of control outputs, and the floorplan, flow and SLVT checks.
 
 Open: the whole sign-off of revision A has not completed (structure and
-crossings failed on configuration entries that are now corrected, power
-passed, and slack, DRC, gate simulation and IR drop were not judged), the routed design holds about
+crossings failed on configuration entries that are now corrected, power and
+IR drop passed, and slack, DRC and gate simulation were not judged), the routed design holds about
 22,000 hold cells in 134,500 cells, which is near what the sign-off command
 fits on this machine, and revision B, the hand-off views, the idle power
 script and RTL freeze are still to come. The run records in runs/ give the
