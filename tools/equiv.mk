@@ -67,3 +67,37 @@ equiv: $(EQUIV_SYNTH) $(EQUIV_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/rtl)
 	@echo "equiv: $(EQUIV_NETLIST) against the synthesized netlist"
 	$(call equiv_run,$(EQUIV_DIR)/layout)
+
+# ============================================================================
+# Revision B against revision A
+# ============================================================================
+
+EQUIV_B_DIR     ?= build/equiv_b
+EQUIV_A_FINAL   ?= $(START_DIR)/6_final.v
+EQUIV_B_FINAL   ?= build/flow/B/6_final.v
+
+.PHONY: equiv-b
+
+# Final netlist against final netlist, register by register. Revision B
+# keeps revision A's chains, so scan_en stays free and the scan outputs are
+# compared too: the proof covers both modes.
+equiv-b: $(EQUIV_A_FINAL) $(EQUIV_B_FINAL)
+	rm -rf $(EQUIV_B_DIR)
+	mkdir -p $(EQUIV_B_DIR)/in
+	cp $(EQUIV_A_FINAL) $(EQUIV_B_DIR)/in/revision_a.v
+	cp $(EQUIV_B_FINAL) $(EQUIV_B_DIR)/in/revision_b.v
+	{ echo "input_paths:"; \
+	  echo "  - 'in/revision_a.v'"; \
+	  echo "  - 'in/revision_b.v'"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_SECONDS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_B_DIR)/job.yaml
+	@echo "equiv: $(EQUIV_B_FINAL) against $(EQUIV_A_FINAL)"
+	$(call equiv_run,$(EQUIV_B_DIR))
