@@ -12,13 +12,22 @@ include tools/tools.mk
 
 TOP        := mistelbach_ni
 REVISION   ?= A
-CONFIG     := signoff/$(TOP).toml
+CONFIG     := signoff/$(TOP)$(if $(filter B,$(REVISION)),_b).toml
 
 SYNTH_DIR  := build/synth
 FLOW_DIR   := build/flow/$(REVISION)
 RTL_FILES  ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-export FLOW_DIR REVISION
+# Revision B starts from revision A's layout, built first with REVISION=A;
+# START_DIR may name another folder that holds revision A
+START_DIR  ?= build/flow/A
+ifeq ($(REVISION),A)
+START_NETLIST := $(SYNTH_DIR)/$(TOP).v
+else
+START_NETLIST := $(FLOW_DIR)/1_scan.v
+endif
+
+export FLOW_DIR REVISION START_DIR
 
 .PHONY: all synth floorplan place cts route eco final views check-floorplan picture early bench clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -46,16 +55,16 @@ endef
 
 STAGE_COMMON := flow/libraries.tcl constraints/func.sdc tools/tools.mk
 
-$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v
+$(FLOW_DIR)/floorplan.sha256: $(START_NETLIST)
 
 $(eval $(call stamp,$(SYNTH_DIR)/synth.sha256,$(RTL_FILES) tools/synth.tcl constraints/func.sdc tools/tools.mk,,$(RTL_FILES)))
-$(eval $(call stamp,$(FLOW_DIR)/floorplan.sha256,$(SYNTH_DIR)/$(TOP).v $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl,settings.tcl Floorplan Macros Pins Taps Scan,$(REVISION)))
+$(eval $(call stamp,$(FLOW_DIR)/floorplan.sha256,$(START_NETLIST) $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl,settings.tcl Floorplan Macros Pins Taps Scan,$(REVISION)))
 $(eval $(call stamp,$(FLOW_DIR)/place.sha256,$(FLOW_DIR)/floorplan.sha256 flow/place.tcl flow/scan_stitch.tcl,Placement))
 $(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl flow/scan_order.tcl,Clock))
 $(eval $(call stamp,$(FLOW_DIR)/route.sha256,$(FLOW_DIR)/cts.sha256 flow/route.tcl,Routing))
 $(eval $(call stamp,$(FLOW_DIR)/eco.sha256,$(FLOW_DIR)/route.sha256 flow/eco.tcl,ECO))
 $(eval $(call stamp,$(FLOW_DIR)/final.sha256,$(FLOW_DIR)/eco.sha256 flow/finish.tcl flow/gds_merge.py,))
-$(eval $(call stamp,$(FLOW_DIR)/views.sha256,$(FLOW_DIR)/final.sha256 flow/views.tcl,))
+$(eval $(call stamp,$(FLOW_DIR)/views.sha256,$(FLOW_DIR)/final.sha256 flow/views.tcl flow/pin_list.tcl,))
 
 # ============================================================================
 # Synthesis
@@ -69,6 +78,27 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sha256
 	@tail -4 $(SYNTH_DIR)/synth.log
 
 # ============================================================================
+# Start netlist of revision B
+# ============================================================================
+
+# Revision A's synthesized netlist with its scan flops and its final chain
+# order, so that revision B keeps every flop name and chain
+ifneq ($(REVISION),A)
+$(eval $(call stamp,$(FLOW_DIR)/start.sha256,$(START_DIR)/1_synth.v $(START_DIR)/6_final.v flow/libraries.tcl flow/start_chains.tcl flow/start_netlist.tcl flow/scan_swap.tcl,settings.tcl Scan))
+
+$(FLOW_DIR)/start.sha256: $(START_DIR)/6_final.v
+
+$(START_DIR)/6_final.v:
+	@echo "revision $(REVISION) starts from revision A's layout: make final REVISION=A FLOW_DIR=$(START_DIR)"
+	@exit 1
+
+$(FLOW_DIR)/1_scan.v: $(FLOW_DIR)/start.sha256
+	$(LAYOUT) -log $(FLOW_DIR)/1_chains.log flow/start_chains.tcl > /dev/null
+	$(LAYOUT) -log $(FLOW_DIR)/1_scan.log flow/start_netlist.tcl > /dev/null
+	@grep -h "^start " $(FLOW_DIR)/1_chains.log $(FLOW_DIR)/1_scan.log
+endif
+
+# ============================================================================
 # Layout stages
 # ============================================================================
 
@@ -80,8 +110,8 @@ eco:       $(FLOW_DIR)/5_eco.odb
 final:     $(FLOW_DIR)/6_final.gds
 views:     $(FLOW_DIR)/views.done
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256 | $(SYNTH_DIR)/$(TOP).v
-	cp $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256 | $(START_NETLIST)
+	$(if $(filter A,$(REVISION)),cp $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/1_synth.v)
 	$(LAYOUT) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/2_floorplan.odb
@@ -109,6 +139,10 @@ $(FLOW_DIR)/views.done: $(FLOW_DIR)/views.sha256 $(FLOW_DIR)/6_final.gds
 	for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
+	rm -rf $(FLOW_DIR)/handoff
+	mkdir -p $(FLOW_DIR)/handoff
+	for kind in gds v spef sdc; do cp $(FLOW_DIR)/6_final.$$kind $(FLOW_DIR)/handoff/$(TOP).$$kind || exit 1; done
+	cp $(FLOW_DIR)/views/$(TOP).lef $(FLOW_DIR)/views/$(TOP).pins $(FLOW_DIR)/views/$(TOP)_*.lib $(FLOW_DIR)/handoff/
 	touch $@
 
 # ============================================================================
@@ -125,6 +159,16 @@ picture: $(FLOW_DIR)/3_place.def
 
 early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early_$(REVISION)
+
+# The abstracts of both revisions: every north, south and west pin where it
+# was, and the east pins in their order and on their layers
+PINS_A ?= build/flow/A/handoff/$(TOP).lef
+PINS_B ?= build/flow/B/handoff/$(TOP).lef
+
+.PHONY: compare-pins
+
+compare-pins: $(PINS_A) $(PINS_B)
+	$(PYTHON) scripts/compare_pins.py $(PINS_A) $(PINS_B)
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench

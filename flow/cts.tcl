@@ -186,8 +186,11 @@ for {set pass 0} {$pass < $macro_tap_moves} {incr pass} {
 # Scan chains by clock arrival
 # ============================================================================
 
-source flow/scan_order.tcl
-estimate_parasitics -placement
+# Revision B keeps revision A's order, which its frozen netlist holds
+if {$revision eq "A"} {
+    source flow/scan_order.tcl
+    estimate_parasitics -placement
+}
 
 # ============================================================================
 # Port budgets on the built tree, and repair

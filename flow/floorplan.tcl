@@ -7,8 +7,14 @@ source flow/settings.tcl
 source flow/libraries.tcl
 set_thread_count $threads
 
-read_verilog $flow_dir/1_synth.v
+# Revision B starts from revision A's scan-inserted netlist, which its repair
+# may size and buffer but not rebuild. The database keeps the setting for the
+# later stages.
+read_verilog $flow_dir/[expr {$revision eq "A" ? "1_synth.v" : "1_scan.v"}]
 link_design $design
+if {$revision ne "A"} {
+    set_opt_config -keep_logic 1
+}
 read_sdc constraints/func.sdc
 
 # ============================================================================

@@ -25,7 +25,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-source flow/scan_stitch.tcl
+# Revision B keeps the chains of its start netlist
+if {$revision eq "A"} {
+    source flow/scan_stitch.tcl
+}
 
 # ============================================================================
 # Repair and legal placement

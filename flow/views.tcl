@@ -19,4 +19,5 @@ file mkdir $flow_dir/views
 write_timing_model $flow_dir/views/${design}_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef $flow_dir/views/$design.lef
+    source flow/pin_list.tcl
 }
