@@ -6,9 +6,11 @@
 include = "signoff/mistelbach_ni.limits.toml"
 design  = "design.json"
 
-# The flow folder; -D layout=NAME judges a layout built into build/flow/NAME
+# The flow folder; -D layout=NAME judges a layout built into build/flow/NAME.
+# -D power_run=test=idle takes the power of the idle run instead.
 [vars]
-layout = "A"
+layout    = "A"
+power_run = "test=workload"
 
 [files]
 synth = "build/synth/mistelbach_ni.v"
@@ -142,6 +144,20 @@ names  = ["ahb_hreadyout", "ahb_hresp",
 reason = "the slave has no wait states and never answers with an error, and no register has bits above 15"
 
 # ============================================================================
+# Latencies without contention
+# ============================================================================
+
+# Plane port to scratchpad port of a passing store, in cycles
+[[goal]]
+figure = "bench_rx_latency_max"
+max    = 5
+
+# Marker to its first released line, in cycles
+[[goal]]
+figure = "bench_marker_latency_max"
+max    = 7
+
+# ============================================================================
 # Power
 # ============================================================================
 
@@ -149,6 +165,9 @@ reason = "the slave has no wait states and never answers with an error, and no r
 # pairs on a 21.6 um pitch, VDD 10.8 um and VSS 21.6 um above the core's
 # lower edge, landing on every M7 strap of their net.
 [power]
+workload = "$power_run"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 sources.VDD = [
     ["M7", 5.024, 12.96], ["M7", 15.824, 12.96], ["M7", 26.624, 12.96], ["M7", 37.424, 12.96], ["M7", 48.224, 12.96], ["M7", 59.024, 12.96],
     ["M7", 69.824, 12.96], ["M7", 80.624, 12.96], ["M7", 91.424, 12.96], ["M7", 102.224, 12.96], ["M7", 113.024, 12.96], ["M7", 123.824, 12.96],

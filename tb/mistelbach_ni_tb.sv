@@ -914,15 +914,21 @@ module mistelbach_ni_tb;
   endtask
 
   task automatic test_workload();
-    int  dest;
-    real rx_gbps;
-    real tx_gbps;
+    int     dest;
+    real    rx_gbps;
+    real    tx_gbps;
+    real    start_ns;
+    longint start_cycle;
+    longint full_first;
+    longint full_last;
 
     start_up();
     configure(STOP, 0, RESET_IDLE_GAP, RESET_MARGIN);
     tick(4);
 
     // Sustained traffic, both directions (finding 4)
+    start_ns    = $realtime;
+    start_cycle = cycle;
     model.clear_figures();
     model.measure       = 1;
     model.latency_check = 1;
@@ -947,6 +953,12 @@ module mistelbach_ni_tb;
     $display("FIGURE rx_gbps %0.2f", rx_gbps);
     $display("FIGURE tx_gbps %0.2f", tx_gbps);
     $display("FIGURE rx_latency_max %0d", model.pass_latency_max);
+
+    // Power window, while both directions run at full rate
+    full_first = model.sp_first > model.st_first ? model.sp_first : model.st_first;
+    full_last  = model.sp_last < model.st_last ? model.sp_last : model.st_last;
+    $display("FIGURE power_from_ns %0.3f", start_ns + (full_first - start_cycle) * clk_period);
+    $display("FIGURE power_to_ns %0.3f", start_ns + (full_last - start_cycle) * clk_period);
     $display("workload: %0d stores written in cycles %0d to %0d, %0d taken in cycles %0d to %0d",
              model.sp_count, model.sp_first, model.sp_last,
              model.st_count, model.st_first, model.st_last);
@@ -2090,6 +2102,8 @@ module mistelbach_ni_tb;
   // ==========================================================================
 
   task automatic test_idle();
+    real start_ns;
+
     start_up();
     configure(STOP, 1, RESET_IDLE_GAP, RESET_MARGIN);
 
@@ -2111,9 +2125,14 @@ module mistelbach_ni_tb;
     tick(2);
     capture_outputs();
     idle_check = 1;
+    start_ns   = $realtime;
     tick(IDLE_CYCLES);
     idle_check = 0;
     $display("idle: outputs held for %0d cycles", IDLE_CYCLES);
+
+    // Power window, no traffic and configuration held
+    $display("FIGURE power_from_ns %0.3f", start_ns);
+    $display("FIGURE power_to_ns %0.3f", $realtime);
     finish_test();
   endtask
 
