@@ -143,7 +143,7 @@ include tools/equiv.mk
 CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS    := function synth final check-floorplan early check-flow check-vt equiv check-cases
 
-.PHONY: ci ci-function check-flow check-cases check-vt
+.PHONY: ci ci-function check-flow check-cases check-vt idle-power
 
 ci:
 	@passed=0; failed=0; \
@@ -176,6 +176,7 @@ check-cases: $(FLOW_DIR)/6_final.gds
 	! $(PYTHON) scripts/check_flow.py --dir tests/cases/check_flow_bad --pending /dev/null
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --revision A --settings flow/settings.tcl
 	! $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_bad.v
+	! $(PYTHON) scripts/idle_power_share.py tests/cases/idle_power_bad/workload.json tests/cases/idle_power_bad/idle.json
 	mkdir -p build/cases
 	sed '0,/^\(\s*\)NOR2x1_ASAP7_75t_R /s//\1NAND2x1_ASAP7_75t_R /' $(FLOW_DIR)/6_final.v > build/cases/final_swapped.v
 	! cmp -s $(FLOW_DIR)/6_final.v build/cases/final_swapped.v
@@ -185,13 +186,22 @@ check-cases: $(FLOW_DIR)/6_final.gds
 check-vt: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_DIR)/6_final.v
 
+# Standard-cell power of the idle run against the workload's, at TT. The
+# sign-off command's power check gives both, each over its run's window.
+POWER_WORKLOAD ?= build/signoff/$(TOP)/report.json
+POWER_IDLE     := build/signoff/power_idle_$(REVISION)
+
+idle-power: $(FLOW_DIR)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) --only power -D layout=$(REVISION) -D power_run=test=idle --out $(POWER_IDLE)
+	$(PYTHON) scripts/idle_power_share.py $(POWER_WORKLOAD) $(POWER_IDLE)/report.json
+
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole sign-off of revision A, then the project's own checks of what the
 # command does not measure. Outside CI: it takes about an hour.
-SIGNOFF_OWN := check-floorplan check-flow check-vt scan-flush reset-x check-cases check-cases-own
+SIGNOFF_OWN := check-floorplan check-flow check-vt idle-power scan-flush reset-x check-cases check-cases-own
 
 .PHONY: signoff
 
