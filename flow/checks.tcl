@@ -101,4 +101,103 @@ foreach net [$block getNets] {
 }
 puts $report "unrouted_nets $unrouted"
 
+# ============================================================================
+# Clock arrival at port registers and register files
+# ============================================================================
+
+# Slow-corner arrival at each clock pin, in ps: least, greatest and mean
+proc arrival_figures {pins} {
+    set times {}
+    foreach pin $pins {
+        lappend times [get_property $pin arrival_max_rise]
+    }
+    set times [lsort -real $times]
+    list [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Registers and register files a net reaches through logic, forward from
+# its loads or backward from its driver. A clock gate ends the search, since
+# an enable is no data path.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [string match {[DS]FF*} [$master getName]] || [string match SDF* [$master getName]]}
+}
+
+proc registers_of {net forward} {
+    set found {}
+    set seen [dict create]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward != [$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match ICG* [[$inst getMaster] getName]]} continue
+                if {[is_register $inst]} {
+                    lappend found $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Port registers by clock, scan ports aside
+set clock_of [dict create]
+foreach clock {clk hclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clock_of [string map {\\ {}} [get_full_name $pin]] [list $clock $pin]
+    }
+}
+set port_clock_pins [dict create clk [dict create] hclk [dict create]]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [string match scan_* $name] || $name in {clk hclk}} continue
+    foreach inst [registers_of [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+        set pin [string map {\\ {}} [$inst getName]/CLK]
+        if {[dict exists $clock_of $pin]} {
+            lassign [dict get $clock_of $pin] clock object
+            dict set port_clock_pins $clock $pin $object
+        }
+    }
+}
+foreach clock {clk hclk} {
+    set pins [dict values [dict get $port_clock_pins $clock]]
+    lassign [arrival_figures [all_registers -clock $clock -clock_pins]] low high mean
+    puts $report [format "register_insertion_%s_ps %.1f" $clock $mean]
+    puts $report [format "port_registers_%s %d" $clock [llength $pins]]
+    if {[llength $pins]} {
+        lassign [arrival_figures $pins] low high port_mean
+        puts $report [format "port_register_insertion_%s_ps %.1f" $clock $port_mean]
+        puts $report [format "port_register_skew_%s_ps %.1f" $clock [expr {$high - $low}]]
+        puts $report [format "port_register_offset_%s_ps %.1f" $clock [expr {max($high - $mean, $mean - $low)}]]
+    }
+}
+
+# Register files hang on an earlier tap than their branch's flops
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins [$inst getName]/wclk [$inst getName]/rclk
+    }
+}
+lassign [arrival_figures [get_pins [string map {[ \\[ ] \\]} $macro_pins]]] low high mean
+lassign [arrival_figures [all_registers -clock clk -clock_pins]] register_low register_high register_mean
+puts $report [format "macro_clock_pins %d" [llength $macro_pins]]
+puts $report [format "macro_insertion_min_ps %.1f" $low]
+puts $report [format "macro_insertion_max_ps %.1f" $high]
+puts $report [format "macro_skew_ps %.1f" [expr {$high - $low}]]
+puts $report [format "macro_lead_min_ps %.1f" [expr {$register_mean - $high}]]
+
 close $report

@@ -75,6 +75,25 @@ def main():
         ("flow_grid",          grid, None, "supply faults"),
         ("flow_unrouted",      figures["unrouted_nets"], None, "unrouted nets"),
         ("flow_drc",           markers, None, f"router markers in {drc_report}"),
+        ("flow_port_registers", min(figures["port_registers_clk"], figures["port_registers_hclk"]),
+         min(figures["port_registers_clk"], figures["port_registers_hclk"]) > 0, "port registers traced, fewest of one clock"),
+        ("flow_macro_clock",   figures["macro_lead_min_ps"], figures["macro_lead_min_ps"] > 0,
+         "least lead of a register file's clock over the mean register arrival, ps"),
+    ]
+
+    # Measured only: clock arrival at the port registers and register files
+    measured = [
+        ("register_insertion_clk_ps",      "mean clk insertion, every register"),
+        ("port_register_insertion_clk_ps", "mean clk insertion, port registers"),
+        ("port_register_skew_clk_ps",      "clk skew among port registers"),
+        ("port_register_offset_clk_ps",    "farthest clk port register from the mean"),
+        ("register_insertion_hclk_ps",      "mean hclk insertion, every register"),
+        ("port_register_insertion_hclk_ps", "mean hclk insertion, port registers"),
+        ("port_register_skew_hclk_ps",      "hclk skew among port registers"),
+        ("port_register_offset_hclk_ps",    "farthest hclk port register from the mean"),
+        ("macro_insertion_min_ps",         "earliest register file clock pin"),
+        ("macro_insertion_max_ps",         "latest register file clock pin"),
+        ("macro_skew_ps",                  "skew among register file clock pins"),
     ]
 
     pending = pending_keys(args.pending)
@@ -90,6 +109,12 @@ def main():
             verdict = "FAIL"
             failed += 1
         print(f"{verdict:5} {key:20} {figure:10g}  {what}")
+    for key, what in measured:
+        if key in figures:
+            print(f"{'':5} {key:32} {figures[key]:8.1f}  {what}")
+        else:
+            print(f"FAIL  {key:32} {'missing':>8}  {what}")
+            failed += 1
 
     sys.exit(1 if failed else 0)
 
