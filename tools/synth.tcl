@@ -54,8 +54,10 @@ set_design_rules -same_polarity
 read_rtl -top $top $rtl_files
 
 # Leaf gates below the branch gates; their test enable is joined to scan_en
-# with the scan swap.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# with the scan swap. The scratchpad output registers keep their enable
+# multiplexers: a leaf gate would clock these port registers a gate's delay
+# after the mean arrival that the port budgets count from.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -except {g_slice*.u_slice.u_output.out_payload_q*}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
