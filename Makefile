@@ -51,7 +51,7 @@ $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v
 $(eval $(call stamp,$(SYNTH_DIR)/synth.sha256,$(RTL_FILES) tools/synth.tcl constraints/func.sdc tools/tools.mk,,$(RTL_FILES)))
 $(eval $(call stamp,$(FLOW_DIR)/floorplan.sha256,$(SYNTH_DIR)/$(TOP).v $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl,settings.tcl Floorplan Macros Pins Taps Scan,$(REVISION)))
 $(eval $(call stamp,$(FLOW_DIR)/place.sha256,$(FLOW_DIR)/floorplan.sha256 flow/place.tcl flow/scan_stitch.tcl,Placement))
-$(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl flow/scan_order.tcl,Clock))
+$(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl,Clock))
 $(eval $(call stamp,$(FLOW_DIR)/route.sha256,$(FLOW_DIR)/cts.sha256 flow/route.tcl,Routing))
 $(eval $(call stamp,$(FLOW_DIR)/eco.sha256,$(FLOW_DIR)/route.sha256 flow/eco.tcl,ECO))
 $(eval $(call stamp,$(FLOW_DIR)/final.sha256,$(FLOW_DIR)/eco.sha256 flow/finish.tcl flow/gds_merge.py,))

@@ -115,45 +115,8 @@ proc arrival_figures {pins} {
     list [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Registers and register files a net reaches through logic, forward from
-# its loads or backward from its driver. A clock gate ends the search, since
-# an enable is no data path.
-proc is_register {inst} {
-    set master [$inst getMaster]
-    expr {[$master isBlock] || [string match {[DS]FF*} [$master getName]] || [string match SDF* [$master getName]]}
-}
-
-proc registers_of {net forward} {
-    set found {}
-    set seen [dict create]
-    set nets [list $net]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {[dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {$forward != [$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[string match ICG* [[$inst getMaster] getName]]} continue
-                if {[is_register $inst]} {
-                    lappend found $inst
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
-                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-                        lappend next [$other getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
-
 # Port registers by clock, scan ports aside
+source flow/port_registers.tcl
 set clock_of [dict create]
 foreach clock {clk hclk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -161,15 +124,11 @@ foreach clock {clk hclk} {
     }
 }
 set port_clock_pins [dict create clk [dict create] hclk [dict create]]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || [string match scan_* $name] || $name in {clk hclk}} continue
-    foreach inst [registers_of [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
-        set pin [string map {\\ {}} [$inst getName]/CLK]
-        if {[dict exists $clock_of $pin]} {
-            lassign [dict get $clock_of $pin] clock object
-            dict set port_clock_pins $clock $pin $object
-        }
+foreach inst [port_registers $block] {
+    set pin [string map {\\ {}} [$inst getName]/CLK]
+    if {[dict exists $clock_of $pin]} {
+        lassign [dict get $clock_of $pin] clock object
+        dict set port_clock_pins $clock $pin $object
     }
 }
 foreach clock {clk hclk} {

@@ -183,6 +183,152 @@ for {set pass 0} {$pass < $macro_tap_moves} {incr pass} {
 }
 
 # ============================================================================
+# Branches and port registers near the mean arrival
+# ============================================================================
+
+# Port budgets count from the mean arrival of clk, so the registers on port
+# paths must sit near it. The builder balances each gated branch on its own,
+# and the register file taps load a slice's tree after it is built, so a
+# branch gate or leaf clock gate can leave its registers a whole stage late.
+# Such a driver moves up to the net above its input, one stage earlier, and
+# the move stands only where it brings the farthest port register nearer.
+source flow/port_registers.tcl
+
+proc flop_clock_pin {inst} {
+    get_pins [$inst getName]/CLK
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / max(1, [llength $pins])}
+}
+
+# Flops below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match {DFF*} $master]} {
+            lappend sinks $inst
+        } elseif {[regexp {^(BUF|INV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks [$out getNet]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+proc move_up {iterm} {
+    set parent [clock_parent [$iterm getNet]]
+    if {$parent eq ""} {
+        return 0
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    return 1
+}
+
+set clk_flops [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set clk_flops $pin 1
+    }
+}
+set port_insts [dict create]
+foreach inst [port_registers $block] {
+    set pin [flop_clock_pin $inst]
+    if {[dict exists $clk_flops $pin]} {
+        dict set port_insts $pin $inst
+    }
+}
+set clk_flops [dict keys $clk_flops]
+set clk_ports [dict keys $port_insts]
+
+# Farthest port register from the mean, the figure that every move must
+# lower
+proc port_offset {} {
+    global clk_flops clk_ports
+    set mean [mean_arrival $clk_flops]
+    set times [lmap pin $clk_ports {get_property $pin arrival_max_rise}]
+    expr {max([tcl::mathfunc::max {*}$times] - $mean, $mean - [tcl::mathfunc::min {*}$times])}
+}
+
+proc try_move {iterm} {
+    set offset [port_offset]
+    set old_net [$iterm getNet]
+    if {![move_up $iterm]} {
+        return 0
+    }
+    estimate_parasitics -placement
+    if {[port_offset] < $offset - 1.0} {
+        return 1
+    }
+    $iterm disconnect
+    $iterm connect $old_net
+    estimate_parasitics -placement
+    return 0
+}
+
+# Branch gates, latest branch first
+set mean [mean_arrival $clk_flops]
+set start_offset [port_offset]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match u_clk_ctrl* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    set late [expr {[mean_arrival [lmap sink $sinks {flop_clock_pin $sink}]] - $mean}]
+    if {$late > $branch_late_limit} {
+        lappend candidates [list $late [$inst findITerm CLK]]
+    }
+}
+set branch_moves 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    incr branch_moves [try_move [lindex $candidate 1]]
+}
+
+# Leaf drivers of the latest port registers, latest first
+set mean [mean_arrival $clk_flops]
+set leaf_nets [dict create]
+dict for {pin inst} $port_insts {
+    dict lappend leaf_nets [[$inst findITerm CLK] getNet] $pin
+}
+set candidates {}
+dict for {net pins} $leaf_nets {
+    set late [expr {[mean_arrival $pins] - $mean}]
+    if {$late <= $port_late_limit} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            lappend candidates [list $late [$driver findITerm $input]]
+        }
+    }
+}
+set leaf_moves 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    incr leaf_moves [try_move [lindex $candidate 1]]
+}
+puts [format "port registers: %d on clk, farthest from the mean %.1f ps before and %.1f ps after %d branch and %d leaf moves" \
+    [llength $clk_ports] $start_offset [port_offset] $branch_moves $leaf_moves]
+
+# ============================================================================
 # Scan chains by clock arrival
 # ============================================================================
 

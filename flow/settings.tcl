@@ -136,12 +136,14 @@ set wns_bar          -33
 
 set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_max_skew   50
+set clock_max_skew   25
 set clock_wire_layer M5
 set macro_clock_lead 60
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_buffer_delay 50
 set macro_tap_moves  1
+set branch_late_limit 20
+set port_late_limit  20
 set hold_buffer_percent 40
 
 # Hold cell of the input port chains, with its delay at the fast and slow
