@@ -20,6 +20,9 @@ SIDES = [
     (r"^(ahb_|hclk$|hresetn$)", "east", {"M4", "M6"}),
 ]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+# Cells that scan links and clock nets may pass: repair places buffers, hold
+# cells, inverters and clock inverter pairs on long shift links
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
 CLOCK_THROUGH = {"ICG": ("CLK", "GCLK"), "BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y")}
 
 
@@ -336,7 +339,7 @@ def check_chains(report, design, settings):
         found = list(si_on.get(net, []))
         for inst, pin in design["nets"].get(net, []):
             master = design["components"].get(inst, ("",))[0]
-            if pin == "A" and master.startswith(("BUF", "HB", "INV")) and depth < 32:
+            if pin == "A" and master.startswith(REPEATERS) and depth < 32:
                 found += scan_loads(pin_nets.get((inst, "Y")), depth + 1)
         return found
 
@@ -344,7 +347,7 @@ def check_chains(report, design, settings):
         if ("PIN", f"scan_out[{chain}]") in design["nets"].get(net, []):
             return True
         return any(reaches_out(pin_nets.get((inst, "Y")), chain, depth + 1) for inst, pin in design["nets"].get(net, [])
-                   if pin == "A" and design["components"].get(inst, ("",))[0].startswith(("BUF", "HB", "INV")) and depth < 32)
+                   if pin == "A" and design["components"].get(inst, ("",))[0].startswith(REPEATERS) and depth < 32)
 
     chains = sorted((int(m[1]) for p in design["pins"] if (m := re.fullmatch(r"scan_in\[(\d+)\]", p))))
     memo, seen, bad = {}, set(), []
