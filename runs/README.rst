@@ -56,4 +56,9 @@ A9     a4_hold               routed      +9.3    0.0       -2.1    0          0 
 A9     a4_hold               ECO         +9.4    0.0       +7.4    0          0      23,898
 B1     a2_outline            placement   +4.8    0.0       --      --         --     21,830
 A10    a5_signoff            ECO         +9.4    0.0       +7.4    0          0      23,898
+B3     b3_route              placement   +0.4    0.0       --      --         --     21,830
+B3     b3_route              tree        -54.8   -1,398.0  +5.2    --         --     23,041
+B3     b3_route              global      -40.8   -839.8    +5.5    0          --     23,351
+B3     b3_route              routed      -21.3   -292.6    -6.6    0          0      23,351
+B3     b3_route              ECO         -16.6   -16.6     +7.7    0          0      23,635
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========
