@@ -56,6 +56,12 @@ A9     a4_hold               routed      +9.3    0.0       -2.1    0          0 
 A9     a4_hold               ECO         +9.4    0.0       +7.4    0          0      23,898
 B1     a2_outline            placement   +4.8    0.0       --      --         --     21,830
 A10    a5_signoff            ECO         +9.4    0.0       +7.4    0          0      23,898
+B2     b2_route              ECO         +12.7   0.0       +7.0    0          0      23,661
+A11    a6_signoff            placement   +1.2    0.0       --      --         --     21,879
+A11    a6_signoff            tree        +5.5    0.0       +4.5    --         --     23,248
+A11    a6_signoff            global      +1.8    0.0       +5.3    0          --     23,663
+A11    a6_signoff            routed      +13.0   0.0       +5.6    0          0      23,663
+A11    a6_signoff            ECO         +13.0   0.0       +5.6    0          0      23,663
 B3     b3_route              placement   +0.4    0.0       --      --         --     21,830
 B3     b3_route              tree        -54.8   -1,398.0  +5.2    --         --     23,041
 B3     b3_route              global      -40.8   -839.8    +5.5    0          --     23,351
