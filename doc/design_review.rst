@@ -42,7 +42,7 @@ and 20 of 20 in control logic.
        uninitialized.                                               register of a closed branch would change.
    8   Utilization sized from synthesis reads high after   high     The outline is sized from a placed and repaired  Floorplan check on routed run
        routing growth, and an exact 3:1 in A makes B 2.6:1.         trial, A at 3.27:1 and B at 2.81:1.              A11 (49.3%) and revision B
-                                                                                                                     only (run B1).
+                                                                                                                     routed in run B3 (57%).
    9   The link band holds half the cell area in a quarter medium   Link band set from its contents, request buffer  Runs A2 and A3: link band 70.2
        of the height.                                               entries may move into the macro channels.        um, densest column 58%, no
                                                                                                                      global-route overflow.
