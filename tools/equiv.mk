@@ -1,6 +1,6 @@
 # ============================================================================
 # equiv.mk
-# eqcheck proof of the flow's netlists against the RTL
+# eqcheck proofs of the flow's netlists
 # ============================================================================
 
 EQCHECK        ?= eqcheck
@@ -38,10 +38,13 @@ define equiv_job
 	  echo "log_file: 'equiv.log'"; } > $(1)/job.yaml
 endef
 
-# Run in FOLDER; only exit 0 passes
+# Run in FOLDER; only exit 0 passes. The file outcome keeps the result in
+# one word for the kept bad cases.
 define equiv_run
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
-	    status=$$?; grep -h "Verdict" verdict.txt equiv.log | tail -1; exit $$status
+	    status=$$?; grep -h "Verdict" verdict.txt equiv.log | tail -1; \
+	    case $$status in 0) echo equal ;; 1) echo different ;; *) echo undecided ;; esac > outcome; \
+	    exit $$status
 endef
 
 .PHONY: equiv
@@ -76,16 +79,29 @@ EQUIV_B_DIR     ?= build/equiv_b
 EQUIV_A_FINAL   ?= $(START_DIR)/6_final.v
 EQUIV_B_FINAL   ?= build/flow/B/6_final.v
 
+# Fill, decap and tap instances, which have no pins
+EQUIV_PHYSICAL  := ^ *\(DECAP\|FILLER\|TAPCELL\)[A-Za-z0-9_]* [^ ]* ();$$
+
+# Every register pairs by name with its twin, one to one
+EQUIV_PAIRS = import json, sys; \
+    report = json.load(open(sys.argv[1])); \
+    registers = report["registers"]; \
+    print("equiv-b: %d registers paired by name, %d points compared" % (registers["paired"], report["comparison"]["compare_points_compared"])); \
+    sys.exit(registers["renamed_count"] > 0 or any(registers["unpaired"]))
+
 .PHONY: equiv-b
 
 # Final netlist against final netlist, register by register. Revision B
 # keeps revision A's chains, so scan_en stays free and the scan outputs are
-# compared too: the proof covers both modes.
+# compared too: the proof covers both modes. The physical cells are taken off
+# both copies, so that no_guess can stop the proof at anything else that the
+# checker would drop or guess, a register paired under another name among
+# them.
 equiv-b: $(EQUIV_A_FINAL) $(EQUIV_B_FINAL)
 	rm -rf $(EQUIV_B_DIR)
 	mkdir -p $(EQUIV_B_DIR)/in
-	cp $(EQUIV_A_FINAL) $(EQUIV_B_DIR)/in/revision_a.v
-	cp $(EQUIV_B_FINAL) $(EQUIV_B_DIR)/in/revision_b.v
+	grep -v '$(EQUIV_PHYSICAL)' $(EQUIV_A_FINAL) > $(EQUIV_B_DIR)/in/revision_a.v
+	grep -v '$(EQUIV_PHYSICAL)' $(EQUIV_B_FINAL) > $(EQUIV_B_DIR)/in/revision_b.v
 	{ echo "input_paths:"; \
 	  echo "  - 'in/revision_a.v'"; \
 	  echo "  - 'in/revision_b.v'"; \
@@ -93,11 +109,14 @@ equiv-b: $(EQUIV_A_FINAL) $(EQUIV_B_FINAL)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]"; \
 	  echo "mode: strict"; \
+	  echo "registers: paired"; \
+	  echo "no_guess: true"; \
 	  echo "clock: ['clk', 'hclk']"; \
-	  echo "control_rule: off"; \
+	  echo "control_rule: on"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_SECONDS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_B_DIR)/job.yaml
 	@echo "equiv: $(EQUIV_B_FINAL) against $(EQUIV_A_FINAL)"
 	$(call equiv_run,$(EQUIV_B_DIR))
+	@$(PYTHON) -c '$(EQUIV_PAIRS)' $(EQUIV_B_DIR)/report.json
