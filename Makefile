@@ -187,7 +187,7 @@ include tools/equiv.mk
 CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_STEPS    := function synth final check-floorplan early check-flow check-vt equiv check-cases
 
-.PHONY: ci ci-function check-flow check-cases check-vt idle-power
+.PHONY: ci ci-function check-flow check-cases check-cases-b check-vt idle-power
 
 ci:
 	@passed=0; failed=0; \
@@ -228,6 +228,15 @@ check-cases: $(FLOW_DIR)/6_final.gds
 	! cmp -s $(FLOW_DIR)/6_final.v build/cases/final_swapped.v
 	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/cases/final_swapped.v EQUIV_DIR=build/equiv_bad
 
+# The proof of revision B against A must fail on a copy of B's netlist with
+# one NOR gate made a NAND
+check-cases-b: $(EQUIV_B_FINAL)
+	mkdir -p build/cases
+	sed '0,/^\(\s*\)NOR2x1_ASAP7_75t_R /s//\1NAND2x1_ASAP7_75t_R /' $(EQUIV_B_FINAL) > build/cases/final_b_swapped.v
+	! cmp -s $(EQUIV_B_FINAL) build/cases/final_b_swapped.v
+	! $(MAKE) --no-print-directory equiv-b EQUIV_B_FINAL=build/cases/final_b_swapped.v EQUIV_B_DIR=build/equiv_b_bad
+	grep -qx different build/equiv_b_bad/outcome
+
 # SLVT share of the final netlist, at most 35% of the logic cells
 check-vt: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_DIR)/6_final.v
@@ -249,6 +258,9 @@ idle-power: $(FLOW_DIR)/6_final.gds
 # command does not measure. Outside CI: the timing audit alone
 # takes six hours or more.
 SIGNOFF_OWN := check-floorplan check-flow check-vt idle-power scan-flush reset-x check-cases check-cases-own
+ifeq ($(REVISION),B)
+SIGNOFF_OWN += equiv-b check-cases-b
+endif
 
 .PHONY: signoff
 
