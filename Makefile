@@ -64,7 +64,7 @@ $(eval $(call stamp,$(FLOW_DIR)/cts.sha256,$(FLOW_DIR)/place.sha256 flow/cts.tcl
 $(eval $(call stamp,$(FLOW_DIR)/route.sha256,$(FLOW_DIR)/cts.sha256 flow/route.tcl,Routing))
 $(eval $(call stamp,$(FLOW_DIR)/eco.sha256,$(FLOW_DIR)/route.sha256 flow/eco.tcl,ECO))
 $(eval $(call stamp,$(FLOW_DIR)/final.sha256,$(FLOW_DIR)/eco.sha256 flow/finish.tcl flow/gds_merge.py,))
-$(eval $(call stamp,$(FLOW_DIR)/views.sha256,$(FLOW_DIR)/final.sha256 flow/views.tcl flow/pin_list.tcl,))
+$(eval $(call stamp,$(FLOW_DIR)/views.sha256,$(FLOW_DIR)/final.sha256 flow/views.tcl flow/pin_list.tcl constraints/shift.sdc,))
 
 # ============================================================================
 # Synthesis
@@ -134,15 +134,31 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.sha256 $(FLOW_DIR)/5_eco.odb
 	$(LAYOUT) -log $(FLOW_DIR)/6_final.log flow/finish.tcl > /dev/null
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_path=$(FLOW_DIR)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR)
 
+# Hand-off views. A corner's timing model comes from a session that loads
+# that corner alone, with constraints that lose their driving cells. Each
+# mode's constraints are written with the flow's two corners. The kit has one
+# set of wire rules, so every corner's parasitics are the same extraction.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+HANDOFF_DIR  := $(FLOW_DIR)/handoff
+
 $(FLOW_DIR)/views.done: $(FLOW_DIR)/views.sha256 $(FLOW_DIR)/6_final.gds
+	rm -rf $(FLOW_DIR)/views $(HANDOFF_DIR) $(FLOW_DIR)/views.times
 	sed '/set_driving_cell/d' constraints/func.sdc > $(FLOW_DIR)/views.sdc
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	for view in $(VIEW_CORNERS) $(VIEW_MODES); do \
+	    start=$$(date +%s); \
+	    VIEW=$$view $(LAYOUT) -log $(FLOW_DIR)/views_$$view.log flow/views.tcl > /dev/null || exit 1; \
+	    echo "views: $$view in $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/views.times; \
 	done
-	rm -rf $(FLOW_DIR)/handoff
-	mkdir -p $(FLOW_DIR)/handoff
-	for kind in gds v spef sdc; do cp $(FLOW_DIR)/6_final.$$kind $(FLOW_DIR)/handoff/$(TOP).$$kind || exit 1; done
-	cp $(FLOW_DIR)/views/$(TOP).lef $(FLOW_DIR)/views/$(TOP).pins $(FLOW_DIR)/views/$(TOP)_*.lib $(FLOW_DIR)/handoff/
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).slow.spef
+	for corner in $(filter-out slow,$(VIEW_CORNERS)); do \
+	    ln -f $(HANDOFF_DIR)/$(TOP).slow.spef $(HANDOFF_DIR)/$(TOP).$$corner.spef || exit 1; \
+	done
+	cp $(FLOW_DIR)/views/* $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 	touch $@
 
 # ============================================================================
@@ -161,7 +177,8 @@ early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early_$(REVISION)
 
 # The abstracts of both revisions: every north, south and west pin where it
-# was, and the east pins in their order and on their layers
+# was, and the east pins in their order, on their layers and at their depth
+# from the moved edge
 PINS_A ?= build/flow/A/handoff/$(TOP).lef
 PINS_B ?= build/flow/B/handoff/$(TOP).lef
 
@@ -223,6 +240,7 @@ check-cases: $(FLOW_DIR)/6_final.gds
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --revision A --settings flow/settings.tcl
 	! $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_bad.v
 	! $(PYTHON) scripts/idle_power_share.py tests/cases/idle_power_bad/workload.json tests/cases/idle_power_bad/idle.json
+	$(PYTHON) scripts/compare_pins.py tests/cases/compare_pins_bad/revision_a.lef tests/cases/compare_pins_bad/revision_b.lef > build/cases/compare_pins_bad.log; test $$? -eq 1
 	mkdir -p build/cases
 	sed '0,/^\(\s*\)NOR2x1_ASAP7_75t_R /s//\1NAND2x1_ASAP7_75t_R /' $(FLOW_DIR)/6_final.v > build/cases/final_swapped.v
 	! cmp -s $(FLOW_DIR)/6_final.v build/cases/final_swapped.v

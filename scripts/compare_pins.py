@@ -11,6 +11,7 @@ import sys
 KEPT_EDGES  = ("north", "south", "west")
 MOVING_EDGE = "east"
 SUPPLY_USES = ("POWER", "GROUND")
+TOLERANCE   = 0.0005
 
 
 class Pin:
@@ -125,8 +126,27 @@ def compare(first, second):
             faults.append(f"{name}: layer {'/'.join(pins_a[name].layers())} in A, "
                           f"{'/'.join(pins_b[name].layers())} in B")
 
+    # Each moving pin keeps its depth from the edge. A new height is allowed,
+    # and counted.
+    shift = size_b[0] - size_a[0]
+    new_heights = 0
+    for pin in edges_a.get(MOVING_EDGE, []):
+        other = pins_b.get(pin.name)
+        if other is None or other.edge(*size_b) != MOVING_EDGE:
+            continue
+        x0, y0, x1, _ = pin.box()
+        other_x0, other_y0, other_x1, _ = other.box()
+        if abs((other_x0 - x0) - shift) > TOLERANCE or abs((other_x1 - x1) - shift) > TOLERANCE:
+            faults.append(f"{pin.name}: {size_a[0] - x1:.3f} um inside the east edge in A, "
+                          f"{size_b[0] - other_x1:.3f} um in B")
+        elif abs(other_y0 - y0) > TOLERANCE:
+            new_heights += 1
+
+    if not pins_a or not pins_b:
+        faults.append("no signal pins in one of the abstracts")
+
     counts = {edge: len(edges_a.get(edge, [])) for edge in KEPT_EDGES + (MOVING_EDGE,)}
-    return counts, faults
+    return counts, shift, new_heights, faults
 
 
 def main():
@@ -135,12 +155,21 @@ def main():
     parser.add_argument("revision_b", type=pathlib.Path)
     args = parser.parse_args()
 
-    first = read_lef(args.revision_a)
-    second = read_lef(args.revision_b)
-    counts, faults = compare(first, second)
+    # An unreadable abstract fails with an exit code of its own
+    try:
+        first = read_lef(args.revision_a)
+        second = read_lef(args.revision_b)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"compare pins: {error}")
+        print("PINS FAIL")
+        sys.exit(2)
+    counts, shift, new_heights, faults = compare(first, second)
 
     print(f"compare pins: A {first[0][0]:.3f} x {first[0][1]:.3f} um, B {second[0][0]:.3f} x {second[0][1]:.3f} um")
-    print("compare pins: " + ", ".join(f"{count} {edge}" for edge, count in counts.items()) + " signal pins in A")
+    print(f"compare pins: {counts['north']} north, {counts['south']} south and {counts['west']} west pins "
+          "compared for place and layer")
+    print(f"compare pins: {counts['east']} east pins compared for order and layer, edge moved by {shift:.3f} um, "
+          f"{new_heights} at a new height")
     for fault in faults:
         print(f"compare pins: {fault}")
     print(f"PINS {'FAIL' if faults else 'PASS'}")

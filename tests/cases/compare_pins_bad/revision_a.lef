@@ -63,6 +63,14 @@ MACRO mistelbach_ni
         RECT 30.144 5.688 30.24 5.736 ;
     END
   END ahb_hwrite
+  PIN ahb_hready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 30.168 6.228 30.24 6.252 ;
+    END
+  END ahb_hready
   OBS
     LAYER M1 ;
       RECT 2.16 2.16 28.08 8.64 ;

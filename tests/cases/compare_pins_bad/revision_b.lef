@@ -1,5 +1,6 @@
 # Bad case of the pin comparison: a north pin moved by 80 nm, a south pin on
-# another layer and two east pins in swapped order
+# another layer, two east pins in swapped order and one east pin left 88 nm
+# short of the moved edge
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -63,6 +64,14 @@ MACRO mistelbach_ni
         RECT 23.664 5.004 23.76 5.052 ;
     END
   END ahb_hwrite
+  PIN ahb_hready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 23.6 6.228 23.672 6.252 ;
+    END
+  END ahb_hready
   OBS
     LAYER M1 ;
       RECT 2.16 2.16 21.6 8.64 ;
