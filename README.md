@@ -98,6 +98,28 @@ and the synthesis, layout, simulation and equivalence tools that
 Verilator, OpenROAD and KLayout. build/ is a link to a folder outside the
 checkout, made by hand, or a plain folder.
 
+## Hand-off views
+
+`make views` builds the hand-off views of revision A from its final
+database, and `make views REVISION=B` those of revision B. Each timing model
+and each mode's constraints come from a layout session of their own, and the
+whole target takes two to three minutes. The following table gives each view
+and the file it lands in, under `build/flow/A/handoff/` or
+`build/flow/B/handoff/`. The *Mistelbach-NI Integration Notes* describe their
+use.
+
+| View | Target | File |
+|---|---|---|
+| GDS, merged with the register files' views | `make views` | `mistelbach_ni.gds` |
+| LEF abstract | `make views` | `mistelbach_ni.lef` |
+| Liberty at SS, TT and FF | `make views` | `mistelbach_ni.slow.lib`, `.typical.lib`, `.fast.lib` |
+| Gate netlist | `make views` | `mistelbach_ni.v` |
+| SPEF, one extraction under each corner's name | `make views` | `mistelbach_ni.slow.spef`, `.typical.spef`, `.fast.spef` |
+| SDC of the functional and shift modes | `make views` | `mistelbach_ni.func.sdc`, `mistelbach_ni.shift.sdc` |
+| Pin list | `make views` | `mistelbach_ni.pins` |
+| Clock insertion delay at each corner | `make views` | `mistelbach_ni.slow.clock.txt`, `.typical.clock.txt`, `.fast.clock.txt` |
+| Pin comparison of the two abstracts | `make compare-pins` | printed, ending in `PINS PASS` or `PINS FAIL` |
+
 ## Contents
 
 | Folder | Contents |
