@@ -81,10 +81,10 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sha256
 # Start netlist of revision B
 # ============================================================================
 
-# Revision A's synthesized netlist with its scan flops and its final chain
-# order, so that revision B keeps every flop name and chain
+# Revision A's final netlist without its clock tree, hold cells and port
+# buffers, so that revision B keeps A's logic, every flop name and chain
 ifneq ($(REVISION),A)
-$(eval $(call stamp,$(FLOW_DIR)/start.sha256,$(START_DIR)/1_synth.v $(START_DIR)/6_final.v flow/libraries.tcl flow/start_chains.tcl flow/start_netlist.tcl flow/scan_swap.tcl,settings.tcl Scan))
+$(eval $(call stamp,$(FLOW_DIR)/start.sha256,$(START_DIR)/6_final.v flow/libraries.tcl flow/start_chains.tcl flow/start_netlist.tcl flow/scan_swap.tcl,settings.tcl Scan))
 
 $(FLOW_DIR)/start.sha256: $(START_DIR)/6_final.v
 

@@ -271,10 +271,16 @@ proc port_offset {} {
 
 # A move stands if the moved registers come nearer the mean and the
 # farthest port register moves no further away. Several branches can be
-# equally late, and then no single move lowers the farthest one.
+# equally late, and then no single move lowers the farthest one. Where the
+# revision takes its branch moves together, each branch move that brings its
+# own registers nearer stands for now, and the whole set is taken back unless
+# the farthest port register came nearer.
 proc distance {pins} {
     expr {abs([mean_arrival $pins] - [mean_arrival $::clk_flops])}
 }
+
+set moves_together [expr {$revision in $port_moves_together}]
+set moved {}
 
 proc try_move {iterm pins} {
     set before [distance $pins]
@@ -283,6 +289,10 @@ proc try_move {iterm pins} {
         return 0
     }
     estimate_parasitics -placement
+    if {$::moves_together && [distance $pins] < $before - 1.0} {
+        lappend ::moved [list $iterm $old_net]
+        return 1
+    }
     if {[port_offset] <= $::start_offset + 0.5 && [distance $pins] < $before - 1.0} {
         return 1
     }
@@ -292,22 +302,64 @@ proc try_move {iterm pins} {
     return 0
 }
 
-# Branch gates, latest branch first
-set mean [mean_arrival $clk_flops]
-set start_offset [port_offset]
-set candidates {}
-foreach inst [$block getInsts] {
-    if {![string match u_clk_ctrl* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
-    set pins [lmap sink [clock_sinks [[$inst findITerm GCLK] getNet]] {flop_clock_pin $sink}]
-    set late [expr {[mean_arrival $pins] - $mean}]
-    if {$late > $branch_late_limit} {
-        lappend candidates [list $late [$inst findITerm CLK] $pins]
+proc settle_moves {count} {
+    if {!$::moves_together || [llength $::moved] == 0} {
+        return $count
     }
+    if {[port_offset] < $::start_offset - 0.5} {
+        set ::start_offset [port_offset]
+        set ::moved {}
+        return $count
+    }
+    foreach move [lreverse $::moved] {
+        lassign $move iterm old_net
+        $iterm disconnect
+        $iterm connect $old_net
+    }
+    set ::moved {}
+    estimate_parasitics -placement
+    return 0
 }
+
+# A branch gate clocked near the root leaves its enable little time, and
+# repair leaves the gates' threshold voltage as it finds it. Where the
+# revision names a flavor, every branch gate takes it ahead of the moves,
+# which then count with its delay.
+if {[dict exists $branch_gate_flavor $revision]} {
+    set flavor [dict get $branch_gate_flavor $revision]
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_clk_ctrl\..*u_gate_\w+\.u_icg$} [$inst getName]]} continue
+        regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$flavor master
+        replace_cell [$inst getName] $master
+    }
+    estimate_parasitics -placement
+}
+
+# Branch gates, latest branch first. Moves taken together can leave a
+# branch a stage late still, so they repeat while a set stands.
+set start_offset [port_offset]
+set first_offset $start_offset
 set branch_moves 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    incr branch_moves [try_move {*}[lrange $candidate 1 2]]
+for {set round 0} {$round < ($moves_together ? 3 : 1)} {incr round} {
+    set mean [mean_arrival $clk_flops]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match u_clk_ctrl* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+        set pins [lmap sink [clock_sinks [[$inst findITerm GCLK] getNet]] {flop_clock_pin $sink}]
+        set late [expr {[mean_arrival $pins] - $mean}]
+        if {$late > $branch_late_limit} {
+            lappend candidates [list $late [$inst findITerm CLK] $pins]
+        }
+    }
+    set moves 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        incr moves [try_move {*}[lrange $candidate 1 2]]
+    }
+    set moves [settle_moves $moves]
+    incr branch_moves $moves
+    if {$moves == 0} break
 }
+set moves_together 0
 
 # Leaf drivers of the latest port registers, latest first
 set mean [mean_arrival $clk_flops]
@@ -332,7 +384,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     incr leaf_moves [try_move {*}[lrange $candidate 1 2]]
 }
 puts [format "port registers: %d on clk, farthest from the mean %.1f ps before and %.1f ps after %d branch and %d leaf moves" \
-    [llength $clk_ports] $start_offset [port_offset] $branch_moves $leaf_moves]
+    [llength $clk_ports] $first_offset [port_offset] $branch_moves $leaf_moves]
 
 # ============================================================================
 # Scan chains by clock arrival

@@ -54,7 +54,14 @@ if {$setup_before < $eco_setup_floor || $hold_before < $eco_hold_floor} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     unset_dont_use $hold_cells
+    set held [expr {$revision in $eco_held_port_buffers}]
+    if {$held} {
+        set_dont_touch [get_cells port_buffer*]
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
+    if {$held} {
+        unset_dont_touch [get_cells port_buffer*]
+    }
     set_dont_use $hold_cells
 
     # Standing cells are locked, so that legalizing moves only the new ones

@@ -156,6 +156,12 @@ set macro_buffer_delay 50
 set macro_tap_moves  1
 set branch_late_limit 15
 set port_late_limit  20
+
+# Revisions that take the branch gate moves of the tree as one set, and the
+# threshold voltage of their branch gates. Revision A closed with single
+# moves and the gates that repair chose.
+set port_moves_together {B}
+set branch_gate_flavor  {B SL}
 set hold_buffer_percent 40
 
 # Hold cell of the input port chains, with its delay at the fast and slow
@@ -193,3 +199,8 @@ set eco_setup_floor  3
 set eco_setup_margin 5
 set eco_hold_floor   8
 set eco_hold_margin  8
+
+# Hold repair may size a port buffer into a delay cell, which then drives the
+# port's wire with a slow edge (run B7: st_header[25] -11.4 ps). Revisions
+# listed here hold their port buffers through it. Revision A closed without.
+set eco_held_port_buffers {B}

@@ -1,18 +1,68 @@
 # ============================================================================
 # start_netlist.tcl
-# Revision A's scan-inserted netlist without its repair cells
+# Revision A's closing netlist without tree, hold and port cells
 # ============================================================================
 
 source flow/settings.tcl
 source flow/libraries.tcl
 set_thread_count $threads
 
-# Revision A's synthesized netlist, swapped to scan flops as its floorplan
-# did, then chained in the order of its final netlist. Tree, repair, hold and
-# tie cells and any resizing of revision A stay behind.
+# Revision A's final netlist keeps the logic that its repair rebuilt and
+# sized, which revision B may size and buffer but not rebuild. Physical
+# cells, the clock tree, hold cells and port buffers belong to A's layout and
+# are built again.
 set start_dir $::env(START_DIR)
-read_verilog $start_dir/1_synth.v
+read_verilog $start_dir/6_final.v
 link_design $design
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Physical cells
+# ============================================================================
+
+set physical 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr physical
+    }
+}
+
+# ============================================================================
+# Tree, hold and port cells
+# ============================================================================
+
+# A removed buffer joins its output net to its input net, ports included
+proc bypass {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getBTerms]] > 0 && [llength [$input getBTerms]] > 0} {
+        error "[$input getName] and [$output getName] both hold a port"
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+set layout_cells {^(clkbuf_|macro_clock_tap|hold|port_delay|port_buffer)}
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![regexp $layout_cells [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+        error "[$inst getName] ($master) is no buffer"
+    }
+    bypass $inst
+    incr bypassed
+}
 
 source flow/scan_swap.tcl
 
@@ -20,45 +70,43 @@ source flow/scan_swap.tcl
 # Chains of revision A
 # ============================================================================
 
-# The placeholder that drove a scan output goes once nothing reads it
-proc release {net} {
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} return
-        lappend drivers [$iterm getInst]
-    }
-    foreach inst $drivers {
-        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            if {$input ne "NULL"} {
-                release $input
-            }
+# Each chain, walked back from its scan output through repair buffers and
+# inverter pairs, must hold the flops of revision A's chain table in order.
+proc shift_source {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
         }
     }
-    odb::dbNet_destroy $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return [list flop $inst]
+        }
+        return [shift_source [[$inst findITerm A] getNet]]
+    }
+    error "shift link [$net getName] has no driver"
 }
 
 set table [open $flow_dir/1_chains.txt]
 set chained {}
 while {[gets $table line] >= 0} {
     set members [lassign $line chain]
-    set source [$block findNet "scan_in\[$chain\]"]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set found {}
+    while 1 {
+        lassign [shift_source $net] kind source
+        if {$kind eq "port"} break
+        set found [linsert $found 0 [$source getName]]
+        set net [[$source findITerm SI] getNet]
+    }
+    if {$source ne "scan_in\[$chain\]" || $found ne $members} {
+        error "chain $chain differs from revision A's"
+    }
     foreach name $members {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "chain $chain: no flop $name in the synthesized netlist"
-        }
-        [$inst findITerm SI] connect $source
-        set source [[$inst findITerm QN] getNet]
         dict set chained $name $chain
     }
-    set output [$block findBTerm "scan_out\[$chain\]"]
-    set old [$output getNet]
-    $output disconnect
-    $output connect $source
-    release $old
 }
 close $table
 
@@ -70,9 +118,6 @@ foreach inst [$block getInsts] {
     }
     incr flops
 }
-if {$flops != [dict size $chained]} {
-    error "chains name [dict size $chained] flops, the netlist holds $flops"
-}
 
 write_verilog $flow_dir/1_scan.v
-puts "start netlist: $flops flops on the chains of $start_dir/6_final.v"
+puts "start netlist: $physical physical cells and $bypassed tree, hold and port cells removed, $flops flops on the chains of $start_dir/6_final.v"

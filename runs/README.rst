@@ -85,4 +85,14 @@ A17    a7_closure            routed      +12.1   0.0       +3.0    0          0 
 A17    a7_closure            ECO         +12.1   0.0       +9.4    0          0      24,354
 B4     a7_closure            routed      -16.7   -413.9    +3.7    0          0      --
 B4     a7_closure            ECO         -7.7    --        +9.5    0          0      --
+B5     b9_closure            tree        -51.6   -1,939.0  +3.4    --         --     --
+B5     b9_closure            ECO         -9.0    --        +10.0   --         --     --
+B6     b9_closure            tree        -52.2   -747.5    +2.5    --         --     --
+B6     b9_closure            ECO         -6.6    --        +10.0   --         --     --
+B7     b9_closure            routed      -4.5    -12.4     +1.5    --         --     --
+B7     b9_closure            ECO         -11.4   --        +9.4    --         --     --
+B8     b9_closure            ECO         -3.8    --        +9.4    --         --     --
+B9     b9_closure            tree        -45.0   -1,079.9  +2.4    --         --     --
+B9     b9_closure            routed      -34.6   -229.9    -0.8    --         0      --
+B9     b9_closure            ECO         -3.5    --        +9.9    --         0      --
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========

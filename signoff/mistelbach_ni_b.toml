@@ -25,8 +25,8 @@ gds   = "build/flow/$layout/6_final.gds"
 # Frozen netlist
 # ============================================================================
 
-# The start is revision A's synthesized netlist with its scan flops and its
-# final chains, which revision B is built from.
+# The start is revision A's final netlist without its clock tree, hold cells
+# and port buffers, which revision B is built from.
 [frozen]
 start  = "build/flow/$layout/1_scan.v"
 keep   = ["ports", "logic"]

@@ -1,0 +1,125 @@
+.. ============================================================================
+.. b9_closure.rst
+.. Runs B5 to B10, revision B from revision A's closing netlist
+.. ============================================================================
+
+===============================================================
+Runs B5 to B10, revision B from revision A's closing netlist
+===============================================================
+
+1. What was run
+===============
+
+Runs B5 to B10 take revision B from run A17 with ``make final REVISION=B``,
+8 threads, each in a flow folder of its own. Run B4 had missed setup by
+7.7 ps inside the store slot clock gate enables, and its farthest clk port
+register sat 49.6 ps from the mean arrival, against the sign-off bound of
+5% of the period (33.3 ps). Each run below adds one change, found from the
+paths and the clock arrivals of the run before it. Runs B7 to B10 restart
+from the stage that changed, with the earlier stages copied from run B6 or
+B7. No sign-off run was made on revision B.
+
+2. Causes and changes
+=====================
+
+2.1 Start netlist
+-----------------
+
+Run B4 started from revision A's synthesized netlist. Its worst path, from
+``u_tx_path.window_low[8]`` to the store slot gate ``clockgate$_114``, ran
+53 ps longer than the same path of run A17 (888.1 against 831.4 ps of
+arrival), because revision A's repair had rebuilt that cone (cells
+``remap*``) and revision B may only size and buffer. Revision B now starts
+from revision A's final netlist (``flow/start_netlist.tcl``), less its
+218,538 fill, decap and tap cells and its 25,526 clock tree, hold, port
+delay and port buffer cells. The logic, its sizes and A's repair buffers
+stay. Each chain is walked back from its scan output and must hold A's flops
+in A's order. In run B5 the store slot gates left the worst paths, and the
+tree stage's TNS fell from -5,727.5 to -1,939.0 ps.
+
+2.2 Branch moves taken together
+-------------------------------
+
+In run B5 the gates of slices 0 and 1 hung one tree level deeper than those
+of slices 2 and 3 (clock pin at 135.7 ps against 94 ps), which left 185 port
+registers beyond 33.3 ps, up to 39.9 ps late. The tree stage tried to move
+each gate a level up, and each move brought its own registers nearer
+(slice 0 from 32.4 to 11.1 ps late) but was taken back, because the
+farthest port register then sat in the other slice and came 1 to 2 ps later
+by the mean's shift. Revision B now takes its branch moves as one set, kept
+when the farthest port register comes nearer (setting
+``port_moves_together``). Run B6 reached 32.5 ps at the tree and 23.8 ps
+on extracted wires.
+
+2.3 Branch gate threshold voltage
+---------------------------------
+
+Run B6 then missed setup by 6.6 ps from ``rst_n`` to the enable of the
+slice 2 gate. That gate, an RVT ``ICGx4``, had moved a level up, and its
+setup time was 70.8 ps. As an SLVT cell on the same database it gained
+26.5 ps. Revision B's nine branch gates now take the SLVT flavor before the
+moves (``branch_gate_flavor``), so that the moves count with their delay.
+Run B7 swapped them after the moves, and its slice 2 registers then sat
+33.2 ps early. Run B9 swaps them first, and no longer moves slice 2.
+
+2.4 Port buffers through hold repair
+------------------------------------
+
+Run B7 met setup within 4.5 ps after routing, and its repair round then
+left -11.4 ps at ``st_header[25]``. Hold repair had sized that port's
+buffer, a ``BUFx2``, into an ``HB1xp67``, which then drove the port's
+12.3 fF wire with a 287 ps edge. Revision B now holds its port buffers
+through the repair round's hold repair (``eco_held_port_buffers``). On
+run B7's routed database the round then ended at -3.8 ps (run B8).
+
+2.5 Tried without effect
+------------------------
+
+Run B10 repeated run B9's repair round with the repair allowed a higher
+area price for the period. It ended at the same -3.5 ps on the same
+endpoint, and the setting was dropped.
+
+3. Figures by run
+=================
+
+The following table gives the runs' figures. Slacks are in ps, setup at the
+slow corner and hold at the fast one, from the flow's two-corner session.
+The port register offset is the flow's figure at the tree stage, from
+placement parasitics.
+
+=====  ============  =========  =========  =========  ======  =========  ==========
+Run    Change        Tree WNS   Tree TNS   Final WNS  Hold    Offset     Design
+                                                                         area
+=====  ============  =========  =========  =========  ======  =========  ==========
+B4     --            -44.6      -5,727.5   -7.7       +9.5    49.6       37,421
+B5     2.1           -51.6      -1,939.0   -9.0       +10.0   50.6       37,442
+B6     2.2           -52.2      -747.5     -6.6       +10.0   32.5       37,742
+B7     2.3           -43.7      -854.8     -11.4      +9.4    33.0       37,686
+B8     2.4           -43.7      -854.8     -3.8       +9.4    33.0       37,688
+B9     2.3, 2.4      -45.0      -1,079.9   -3.5       +9.9    32.8       37,836
+=====  ============  =========  =========  =========  ======  =========  ==========
+
+Design area includes the register files and taps. Run B9's routed database
+has no router marker. A session that loaded the slow corner alone, with run
+B9's extracted wires, read the following figures.
+
+===========================================  ===========
+Run B9, slow corner alone                    Figure
+===========================================  ===========
+Worst setup slack                            -2.6 ps
+Branch gate enables other than plane 0       +25.3 to +40.4 ps
+Port register arrival, earliest from mean    -25.6 ps
+Port register arrival, latest from mean      +22.0 ps
+===========================================  ===========
+
+4. Open
+=======
+
+Run B9 misses setup by 3.5 ps at one endpoint, the enable of the plane 0
+branch gate from ``rst_n``. That path passes 14 buffers and inverters
+between the port buffer and the gate's NAND. Six are inverters that
+revision A's repair placed for A's layout, and setup repair takes out no
+buffer or inverter in this flow, so that port buffers and hold chains stay.
+The repair round's own table ends at -3.4 ps after four steps that change a
+few cells each. Revision B has had no sign-off run, and its
+clocks, IR drop and power figures are not measured.
