@@ -112,14 +112,44 @@ Port register arrival, earliest from mean    -25.6 ps
 Port register arrival, latest from mean      +22.0 ps
 ===========================================  ===========
 
-4. Open
+4. Checks on run B9
+===================
+
+``make final REVISION=B`` from commit ``088bdc0`` rebuilt run B9 with the
+same final DEF and netlist. The project's own checks and the sign-off
+command's checks that do not need a whole run ran on it. The sign-off
+command ran lock, frozen, placement, goals, slack and electrical alone, with
+``--only``, so its goals check could not read the testbench's figures and
+stopped there. Its slack check reads the miss about 11 ps deeper than the
+flow, on the same endpoint.
+
+===================================  =========================================
+Check on run B9                      Result
+===================================  =========================================
+Sign-off slack, setup at SS          -15.0 ps, rst_n to the plane 0 gate enable,
+                                     26 of 86,504 endpoints, 75.8 ps in all
+Sign-off slack, hold                 +9.8 ps
+Sign-off electrical                  pass, 13 of 13
+Sign-off frozen                      pass, logic and ports of the start kept
+Sign-off placement                   pass, die 67,118 um2, 58.6% utilization
+Flow checks                          setup fails (-3.5 ps), 12 others pass,
+                                     port registers 25.6 ps from the mean
+``make equiv-b``                     equal, 43,061 registers paired by name,
+                                     181,245 points, scan_en free
+``make check-cases-b``               the copy with one gate swapped differs
+``make compare-pins``                PINS PASS, 8,449 pins in place, 88 east
+                                     pins moved by -69.984 um
+``make views REVISION=B``            built, 105 s over five sessions
+===================================  =========================================
+
+5. Open
 =======
 
-Run B9 misses setup by 3.5 ps at one endpoint, the enable of the plane 0
-branch gate from ``rst_n``. That path passes 14 buffers and inverters
+Run B9 misses setup by 3.5 ps in the flow and 15.0 ps at sign-off, at the
+enable of the plane 0 branch gate from ``rst_n``. That path passes 14 buffers and inverters
 between the port buffer and the gate's NAND. Six are inverters that
 revision A's repair placed for A's layout, and setup repair takes out no
 buffer or inverter in this flow, so that port buffers and hold chains stay.
 The repair round's own table ends at -3.4 ps after four steps that change a
-few cells each. Revision B has had no sign-off run, and its
-clocks, IR drop and power figures are not measured.
+few cells each. Revision B has had no whole sign-off run, and its
+clocks, IR drop, power, DRC and gate simulation are not judged.
