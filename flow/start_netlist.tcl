@@ -64,6 +64,59 @@ foreach inst [$block getInsts] {
     incr bypassed
 }
 
+# ============================================================================
+# Repair buffers and inverter pairs
+# ============================================================================
+
+# Revision A's repair buffered its nets for A's placement, and setup repair
+# here takes no buffer out. Its buffers go, and each inverter whose loads
+# are all repair inverters goes with them, the pairs joined.
+set repair_cells {^(rebuffer|load_slew)}
+set repaired 0
+foreach inst [$block getInsts] {
+    if {[regexp $repair_cells [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        bypass $inst
+        incr repaired
+    }
+}
+
+proc repair_inverter {inst} {
+    expr {[regexp $::repair_cells [$inst getName]] && [string match INV* [[$inst getMaster] getName]]}
+}
+
+set changed 1
+while {$changed} {
+    set changed 0
+    set gone [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $gone $inst] || ![repair_inverter $inst]} continue
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength [$output getBTerms]] > 0 || [llength $loads] == 0} continue
+        if {[llength [lmap load $loads { expr {[repair_inverter $load] ? [continue] : $load} }]] > 0} continue
+        set input [[$inst findITerm A] getNet]
+        foreach load $loads {
+            set joined [[$load findITerm Y] getNet]
+            dict set gone $load 1
+            odb::dbInst_destroy $load
+            foreach bterm [$joined getBTerms] {
+                $bterm disconnect
+                $bterm connect $input
+            }
+            foreach iterm [$joined getITerms] {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbNet_destroy $joined
+            incr repaired
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr repaired
+        set changed 1
+    }
+}
+
 source flow/scan_swap.tcl
 
 # ============================================================================
@@ -120,4 +173,4 @@ foreach inst [$block getInsts] {
 }
 
 write_verilog $flow_dir/1_scan.v
-puts "start netlist: $physical physical cells and $bypassed tree, hold and port cells removed, $flops flops on the chains of $start_dir/6_final.v"
+puts "start netlist: $physical physical cells, $bypassed tree, hold and port cells and $repaired repair cells removed, $flops flops on the chains of $start_dir/6_final.v"
