@@ -17,8 +17,8 @@ The hand-off views of each revision are built by ``make views`` (with
 ``REVISION=B`` for revision B) from the final database of the run that the
 following table names. Every figure in these notes comes
 from those views or from the layout sessions that wrote them, unless another
-source is named. Revision B's figures are provisional, because run B9 misses
-setup and has had no sign-off run.
+source is named. Revision B's figures are provisional, because run B11 has
+had no whole sign-off run.
 
 .. table:: Revisions
 
@@ -26,7 +26,7 @@ setup and has had no sign-off run.
    Revision  Outline                Run    Commit    Setup slack at SS
    ========  =====================  =====  ========  ==========================================
    A         504.576 x 154.440 um   A17    8a29d83   +18.5 ps at sign-off
-   B         434.592 x 154.440 um   B9     088bdc0   -3.5 ps in the flow's extraction (a miss)
+   B         434.592 x 154.440 um   B11    8f54dbc   +3.6 ps, sign-off slack check alone
    ========  =====================  =====  ========  ==========================================
 
 2. Pins
@@ -116,9 +116,9 @@ the clock pins.
    A         SS        295.6 (279.9 to 315.9)  231.9 (212.5 to 265.7)  141.6 (140.4 to 142.1)
    A         TT        228.9 (215.0 to 244.6)  179.1 (161.7 to 204.5)  113.6 (111.1 to 114.3)
    A         FF        192.3 (178.4 to 205.8)  150.4 (134.7 to 171.3)  98.1 (94.1 to 99.0)
-   B         SS        294.6 (272.9 to 315.6)  234.6 (194.1 to 266.7)  132.9 (132.3 to 133.8)
-   B         TT        229.0 (212.9 to 251.1)  183.7 (151.1 to 205.7)  105.8 (105.1 to 106.3)
-   B         FF        193.3 (175.5 to 217.0)  156.7 (128.2 to 176.0)  90.9 (89.8 to 91.5)
+   B         SS        291.8 (273.5 to 320.9)  237.4 (218.4 to 253.3)  125.6 (124.1 to 128.0)
+   B         TT        225.6 (213.1 to 256.2)  184.5 (168.2 to 199.1)  97.9 (96.5 to 100.6)
+   B         FF        189.3 (178.3 to 221.0)  155.8 (140.7 to 172.1)  83.1 (81.9 to 86.3)
    ========  ========  ======================  ======================  =====================
 
 Most ``clk`` flops are port registers (29,113 of 40,042 in both revisions),
@@ -276,9 +276,7 @@ limits:
 * They model the functional mode. ``scan_en`` has no arc, and the shift mode
   is timed flat with the netlist, the parasitics and the shift constraints.
 * The slow models give a ``clk`` minimum period of 654.6 ps for revision A
-  and 666.7 ps for revision B, from paths inside the block. Revision B's
-  one setup miss, from ``rst_n``, is a port path, which the models give as
-  an arc.
+  and 666.7 ps for revision B, from paths inside the block.
 
 The kit has one set of wire rules, so the parasitics handed over under each
 corner's name are the same extraction. The following table lists the
@@ -312,7 +310,7 @@ top sees the following changes.
   and layers.
 * The M7 straps over the strip are gone, so 48 strap pairs remain.
 * The netlist is revision A's final netlist, with its logic, flop names and
-  scan chains, less A's clock tree, hold cells and port buffers, and with the
-  repair cells of its own layout. ``make equiv-b`` proves it equal to revision
+  scan chains, less A's clock tree, hold cells, port buffers and repair
+  buffers, and with the repair cells of its own layout. ``make equiv-b`` proves it equal to revision
   A's, register by register. The clock insertion delay and the
   timing models are its own, and provisional until revision B passes setup.

@@ -95,4 +95,8 @@ B8     b9_closure            ECO         -3.8    --        +9.4    --         --
 B9     b9_closure            tree        -45.0   -1,079.9  +2.4    --         --     --
 B9     b9_closure            routed      -34.6   -229.9    -0.8    --         0      --
 B9     b9_closure            ECO         -3.5    --        +9.9    --         0      --
+B11    b9_closure            placement   +3.0    0.0       --      --         --     --
+B11    b9_closure            tree        -28.1   -249.8    +4.0    --         --     --
+B11    b9_closure            routed      +5.9    0.0       -0.6    --         0      --
+B11    b9_closure            ECO         +5.8    0.0       +9.5    --         0      24,375
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========

@@ -1,16 +1,16 @@
 .. ============================================================================
 .. b9_closure.rst
-.. Runs B5 to B10, revision B from revision A's closing netlist
+.. Runs B5 to B11, revision B from revision A's closing netlist
 .. ============================================================================
 
 ===============================================================
-Runs B5 to B10, revision B from revision A's closing netlist
+Runs B5 to B11, revision B from revision A's closing netlist
 ===============================================================
 
 1. What was run
 ===============
 
-Runs B5 to B10 take revision B from run A17 with ``make final REVISION=B``,
+Runs B5 to B11 take revision B from run A17 with ``make final REVISION=B``,
 8 threads, each in a flow folder of its own. Run B4 had missed setup by
 7.7 ps inside the store slot clock gate enables, and its farthest clk port
 register sat 49.6 ps from the mean arrival, against the sign-off bound of
@@ -142,14 +142,45 @@ Flow checks                          setup fails (-3.5 ps), 12 others pass,
 ``make views REVISION=B``            built, 105 s over five sessions
 ===================================  =========================================
 
-5. Open
+5. Run B11, without revision A's repair buffers
+===============================================
+
+Run B9's last miss was a path that revision A's repair had buffered for A's
+layout. Setup repair in this flow takes no buffer out, so those cells
+stayed. The start netlist of run B11 drops all 7,839 of A's repair buffers
+(``rebuffer*`` and ``load_slew*``) and joins 2,852 of its 3,960 repair
+inverters in pairs, wherever an inverter drives repair inverters alone.
+Revision B's repair then buffers the nets for its own placement. Run B11 is
+``make final REVISION=B`` in a folder of its own, from the files of commit
+``8f54dbc``, which ``make final REVISION=B`` finds up to date when the
+folder is copied to ``build/flow/B``.
+
+=============================  ==========  ==========  ==========
+Figure                         Run B9      Run B11     Limit
+=============================  ==========  ==========  ==========
+Flow setup, tree stage         -45.0       -28.1       --
+Flow setup, TNS at the tree    -1,079.9    -249.8      --
+Flow setup, routed             -34.6       +5.9        --
+Flow setup, after the ECO      -3.5        +5.8        >= 0
+Flow hold, after the ECO       +9.9        +9.5        >= 0
+Sign-off setup at SS           -15.0       +3.6        >= 0
+Sign-off hold                  +9.8        +9.1        >= 0
+Port register offset, flow     25.6        28.8        33.3
+Standard-cell area (um2)       24,640      24,375      --
+Utilization                    58.6%       58.2%       58%
+=============================  ==========  ==========  ==========
+
+Run B11's worst sign-off setup path runs from ``pl2_rx_vc`` to a receive
+entry gate's enable. Its tree stage took no branch move, since the set of
+moves did not bring the farthest port register nearer (37.4 ps at the tree,
+28.8 ps on extracted wires). The flow checks pass, and the sign-off
+command's lock, frozen, placement, slack and electrical checks, run alone
+with ``--only``, pass.
+
+6. Open
 =======
 
-Run B9 misses setup by 3.5 ps in the flow and 15.0 ps at sign-off, at the
-enable of the plane 0 branch gate from ``rst_n``. That path passes 14 buffers and inverters
-between the port buffer and the gate's NAND. Six are inverters that
-revision A's repair placed for A's layout, and setup repair takes out no
-buffer or inverter in this flow, so that port buffers and hold chains stay.
-The repair round's own table ends at -3.4 ps after four steps that change a
-few cells each. Revision B has had no whole sign-off run, and its
-clocks, IR drop, power, DRC and gate simulation are not judged.
+Revision B has had no whole sign-off run, so its clocks, constraints, IR
+drop, power, DRC, LVS and gate simulation are not judged. Its port
+registers sit 28.8 ps from the mean in the flow, 4.5 ps inside the clocks
+check's bound, and the tree's branch moves no longer help on run B11.
