@@ -273,8 +273,8 @@ idle-power: $(FLOW_DIR)/6_final.gds
 # ============================================================================
 
 # The whole sign-off of revision A, then the project's own checks of what the
-# command does not measure. Outside CI: the timing audit alone
-# takes six hours or more.
+# command does not measure. Outside CI: the whole run of run A17 took
+# 6 h 9 min, most of it in the timing audit's two mode sessions.
 SIGNOFF_OWN := check-floorplan check-flow check-vt idle-power scan-flush reset-x check-cases check-cases-own
 ifeq ($(REVISION),B)
 SIGNOFF_OWN += equiv-b check-cases-b
@@ -284,7 +284,7 @@ endif
 
 signoff: $(FLOW_DIR)/6_final.gds
 	@passed=0; failed=0; \
-	if $(SIGNOFF) run $(CONFIG) -j 2 --out build/signoff/$(TOP); then passed=$$((passed + 1)); \
+	if $(SIGNOFF) run $(CONFIG) -j 6 --out build/signoff/$(TOP); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
 	for step in $(SIGNOFF_OWN); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \

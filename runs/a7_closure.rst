@@ -250,3 +250,32 @@ missed in run B3 now meets setup. The ECO printed::
 The worst path now runs from ``u_tx_path.s3_entry[13]`` to the enables of
 the store slot clock gates, and the farthest clk port register sits 49.6 ps
 from the mean. The router left no marker. Sign-off was not run on run B4.
+
+11. Whole sign-off run
+======================
+
+The whole run ``signoff run signoff/mistelbach_ni.toml -j 6 --record`` ran
+on run A17 in 6 h 9 min, started when the session began, with
+``patience = 10``. Revision B's layout runs and check-by-check sign-off
+runs went beside it. The memory in use on the machine, sampled every 30 s,
+peaked at 34.9 GB, and the sign-off command's largest process held 20.9 GB.
+The timing audit's two mode sessions, one thread each, started 28 minutes
+into the run and took 5 h 40 min. They traced each input alone before and
+after the exceptions at 2.6 to 3.5 s a port. Its last lines::
+
+    PASS  exceptions   3 of 3 items passed, 22095 s
+    PASS  clocks       16 of 16 items passed, 22098 s
+    PASS  constrained  19 of 19 items passed, 22099 s
+    PASS  sdc          21 of 21 items passed, 22109 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.018457 hold_slack_ns=0.009038
+             timed_endpoints=1.8333e+05 exceptions=11 excepted_endpoints=341
+    SIGNOFF PASS mistelbach_ni: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
+
+The clocks check, judged here for the first time on revision A, read the
+farthest clk port register 25.4 ps from the mean at SS (16.6 ps at TT,
+13.9 ps at FF) against 33.3 ps, and a clock pin slew of 28.9 ps at TT
+against 60 ps. Every other check gave the figures of section 8.
+``runs/signoff.csv`` holds the run's 21 recorded figures.

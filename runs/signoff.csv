@@ -1,0 +1,22 @@
+name,figure,value
+mistelbach_ni,bench_cycles,2240
+mistelbach_ni,bench_marker_latency_max,6
+mistelbach_ni,bench_power_from_ns,305.818
+mistelbach_ni,bench_power_to_ns,1302.53
+mistelbach_ni,bench_rx_gbps,384
+mistelbach_ni,bench_rx_latency_max,4
+mistelbach_ni,bench_switch_lost_cycles,15
+mistelbach_ni,bench_tx_gbps,96
+mistelbach_ni,cell_area_um2,24354.1
+mistelbach_ni,core_area_um2,75098.4
+mistelbach_ni,die_area_um2,77926.7
+mistelbach_ni,excepted_endpoints,341
+mistelbach_ni,exceptions,11
+mistelbach_ni,hold_slack_ns,0.009038
+mistelbach_ni,max_delays_ns,13.1667
+mistelbach_ni,period_ns,0.6667
+mistelbach_ni,power_mw,620.781
+mistelbach_ni,setup_slack_ns,0.018457
+mistelbach_ni,synth_cells,95487
+mistelbach_ni,timed_endpoints,183330
+mistelbach_ni,wire_length_um,1.38402e+06

@@ -11,24 +11,25 @@ ASAP7 at 1.5 GHz, with 46 two-port register files.
 
 ## Targets and results
 
-Revision A is not signed off yet. A whole run of the sign-off command on
-run A17 has not ended at this commit, because its timing audit alone needs
-about six hours; every check that ran on run A17 alone passed. Run A17 is
-built by `make final` from commit `8a29d83`, and the scripts of this commit
-rebuild the same final DEF, netlist and parasitics. Figures that rest on the
-register files' typical-only view are estimates. Revision
+Revision A is signed off. The whole run of the sign-off command on run A17
+printed SIGNOFF PASS (`signoff run signoff/mistelbach_ni.toml -j 6 --record`,
+6 h 9 min), and its figures are in runs/signoff.csv.
+Run A17 is built by `make final` from commit `8a29d83`, and the layout scripts of
+commit `088bdc0`, which later commits leave unchanged for revision A,
+rebuild the same final DEF, netlist and parasitics. Figures
+that rest on the register files' typical-only view are estimates. Revision
 B, run B11 (`make final REVISION=B` at commit `8f54dbc`), meets setup and
 hold in the flow and in the sign-off command's slack check, but has had no
 whole sign-off run, so it is not signed off. A dash means not measured.
 
 | Target | Limit | Revision A, run A17 | Revision B, run B11 |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | not ended | not run |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | not run |
 | Setup at SS, clk 666.7 ps | slack >= 0 | +18.5 ps | +3.6 ps (sign-off slack alone) |
 | Hold at FF | slack >= 0 | +9.0 ps | +9.1 ps (sign-off slack alone) |
-| Port registers from the mean clock arrival | 33.3 ps (5% of the period) | 22.9 ps (flow checks) | 28.8 ps (flow checks) |
-| Clock pin slew at TT | at most 60 ps | - | - |
-| Constraints, exceptions, checks of the SDC | pass | not judged | - |
+| Port registers from the mean clock arrival | 33.3 ps (5% of the period) | 25.4 ps at SS, 16.6 at TT, 13.9 at FF | 28.8 ps (flow checks) |
+| Clock pin slew at TT | at most 60 ps | 28.9 ps | - |
+| Constraints, exceptions, checks of the SDC | pass | pass | - |
 | Port buffers, slew, capacitance | pass | pass | pass |
 | Static IR drop per rail | at most 3% | 1.48% VDD, 1.68% VSS | - |
 | Gate simulation | every run passes | 20 of 20 | - |
@@ -51,8 +52,9 @@ whole sign-off run, so it is not signed off. A dash means not measured.
 | Power, workload at TT | none | 621 mW, of which 129 mW standard cells | - |
 | Idle power share at TT | at most 15% | 5.3% (6.8 of 128.7 mW) | - |
 
-Revision A's figures come from the sign-off command's checks run on run A17
-in parts and from the project's own checks (runs/a7_closure.rst). Revision B's come
+Revision A's figures come from the whole sign-off run, except the SLVT
+share, the scan chains and the idle power share, which come from the
+project's own checks on run A17 (runs/a7_closure.rst). Revision B's come
 from the flow,
 from `make equiv-b` and `make compare-pins`, and from the sign-off
 command's lock, frozen, placement, slack and electrical checks run alone
@@ -62,15 +64,14 @@ command's lock, frozen, placement, slack and electrical checks run alone
 
 Closed: the specification, the protocol models, the full RTL and its
 self-checking testbench, constraints for both modes, the layout flow from
-synthesis through routing, ECO and a merged GDS, the
+synthesis through routing, ECO and a merged GDS, revision A's sign-off, the
 hand-off views of both revisions (`make views`), revision B's equivalence
 proof against revision A and the pin comparison of the two abstracts.
 
-Open: revision A's whole sign-off run and its record row; revision B's whole
-sign-off run, with its port registers 28.8 ps
+Open: revision B's whole sign-off run, with its port registers 28.8 ps
 from the mean clock arrival in the flow, close to the bound of 33.3 ps; the release of both
 revisions; the hold cells, 12% of revision A's cells, two thirds of them on
-scan links. The whole sign-off run takes about six hours, most of it in the
+scan links. The whole sign-off run took 6 h 9 min, most of it in the
 timing audit, which traces each of 3,355 inputs alone before and after the
 exceptions, so a revision's whole run needs a session of its own.
 signoff/pending lists each open item with its figure.
