@@ -279,3 +279,9 @@ farthest clk port register 25.4 ps from the mean at SS (16.6 ps at TT,
 13.9 ps at FF) against 33.3 ps, and a clock pin slew of 28.9 ps at TT
 against 60 ps. Every other check gave the figures of section 8.
 ``runs/signoff.csv`` holds the run's 21 recorded figures.
+
+After the run, ``make final`` at commit ``e791e3f`` rebuilt revision A from
+its placement with the current stage scripts, and its final DEF, netlist and
+SPEF are byte for byte those that the run judged. The project's own checks
+of ``make signoff`` then passed on it: floorplan, flow, SLVT share, scan
+flush, reset, bad cases, own bad cases and idle power share.

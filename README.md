@@ -14,9 +14,9 @@ ASAP7 at 1.5 GHz, with 46 two-port register files.
 Revision A is signed off. The whole run of the sign-off command on run A17
 printed SIGNOFF PASS (`signoff run signoff/mistelbach_ni.toml -j 6 --record`,
 6 h 9 min), and its figures are in runs/signoff.csv.
-Run A17 is built by `make final` from commit `8a29d83`, and the layout scripts of
-commit `088bdc0`, which later commits leave unchanged for revision A,
-rebuild the same final DEF, netlist and parasitics. Figures
+Run A17 is built by `make final` from commit `8a29d83`, and `make final`
+at commit `e791e3f` rebuilt the same final DEF, netlist and parasitics, byte
+for byte. The project's own checks of `make signoff` passed on it. Figures
 that rest on the register files' typical-only view are estimates. Revision
 B, run B11 (`make final REVISION=B` at commit `8f54dbc`), meets setup and
 hold in the flow and in the sign-off command's slack check, but has had no
