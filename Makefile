@@ -272,23 +272,41 @@ idle-power: $(FLOW_DIR)/6_final.gds
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of revision A, then the project's own checks of what the
+# The whole sign-off of a revision, then the project's own checks of what the
 # command does not measure. Outside CI: the whole run of run A17 took
 # 6 h 9 min, most of it in the timing audit's two mode sessions.
+# RELEASE=1 applies the release bars, under which any open item fails.
 SIGNOFF_OWN := check-floorplan check-flow check-vt idle-power scan-flush reset-x check-cases check-cases-own
 ifeq ($(REVISION),B)
 SIGNOFF_OWN += equiv-b check-cases-b
 endif
+SIGNOFF_OUT   := build/signoff/$(basename $(notdir $(CONFIG)))
+SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
 
-.PHONY: signoff
+.PHONY: signoff release
 
+# The command exits 0 on SIGNOFF OPEN too, so only its printed verdict counts
 signoff: $(FLOW_DIR)/6_final.gds
+	@mkdir -p build/signoff
 	@passed=0; failed=0; \
-	if $(SIGNOFF) run $(CONFIG) -j 6 --out build/signoff/$(TOP); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	if tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: the sign-off command did not print SIGNOFF PASS"; fi; \
 	for step in $(SIGNOFF_OWN); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The release of one revision, in a clean checkout with an empty build
+# folder: its layout, the whole sign-off under the release bars with the own
+# checks, and its hand-off views. Revision B's release, made after A's,
+# ends with the comparison of the two released abstracts.
+release:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff RELEASE=1
+	$(MAKE) --no-print-directory views
+ifeq ($(REVISION),B)
+	$(MAKE) --no-print-directory compare-pins
+endif
