@@ -202,7 +202,7 @@ include tools/equiv.mk
 # Each step runs even when an earlier one fails, except where it needs the
 # earlier one's database; the last line counts them.
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS    := function synth final check-floorplan early check-flow check-vt equiv check-cases
+CI_STEPS    := function synth final check-floorplan early check-flow check-vt equiv check-cases final-b equiv-b check-cases-b
 
 .PHONY: ci ci-function check-flow check-cases check-cases-b check-vt idle-power
 
@@ -213,6 +213,7 @@ ci:
 	    case $$step in \
 	        function) target=ci-function ;; \
 	        equiv)    target="equiv EQUIV_NETLIST=$(FLOW_DIR)/6_final.v" ;; \
+	        final-b)  target="final REVISION=B" ;; \
 	        *)        target=$$step ;; \
 	    esac; \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \

@@ -95,8 +95,9 @@ The test command, which CI runs, is
 It runs the function checks of the sign-off command, synthesis and the layout
 flow at full size to the final database, the floorplan and flow checks, the
 early sign-off check, the equivalence proof of the final netlist and the bad
-cases of the project's own checks, and ends with a count of passed and failed
-steps. `make signoff` (outside CI) runs the whole sign-off and then the
+cases of the project's own checks, then revision B's layout from revision
+A's final netlist, B's proof against A register by register and that
+proof's bad case, and ends with a count of passed and failed steps. `make signoff` (outside CI) runs the whole sign-off and then the
 project's own checks, and `make model` runs the protocol models (Debian
 package rumur).
 
