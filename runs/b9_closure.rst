@@ -184,3 +184,49 @@ Revision B has had no whole sign-off run, so its clocks, constraints, IR
 drop, power, DRC, LVS and gate simulation are not judged. Its port
 registers sit 28.8 ps from the mean in the flow, 4.5 ps inside the clocks
 check's bound, and the tree's branch moves no longer help on run B11.
+
+6. Whole sign-off run
+=====================
+
+The whole run ``signoff run signoff/mistelbach_ni_b.toml -j 6 --record``
+ran on run B11 in 5 h 42 min, with ``patience = 10`` and the machine to
+itself; its flow folder is byte for byte the one that a fresh checkout of
+commit ``e032095`` rebuilds (runs/release.rst). Memory in use on the
+machine, sampled every 30 s, peaked at 29.4 GB; the command's largest
+process held 18.8 GB. The timing audit's two mode sessions took about
+5 h 10 min. A first start of the run was killed by the kernel's
+out-of-memory killer 13 minutes in, when a second sign-off run was started
+beside it by mistake; it was started again. Its last lines::
+
+    PASS  exceptions   3 of 3 items passed, 20467 s
+    PASS  constrained  19 of 19 items passed, 20471 s
+    PASS  clocks       16 of 16 items passed, 20471 s
+    PASS  sdc          21 of 21 items passed, 20482 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=619.92 setup_slack_ns=0.003551 hold_slack_ns=0.00908
+             timed_endpoints=1.8333e+05 exceptions=11 excepted_endpoints=341
+    SIGNOFF PASS mistelbach_ni_b: 29 passed; not applicable: antenna,
+             rebuilt, levels, faults, record
+
+=======================================  ==================================
+Item                                     Run B11, whole sign-off run
+=======================================  ==================================
+Setup, func SS                           +3.6 ps, pl2_rx_vc to an entry
+                                         gate's ENA
+Hold                                     +9.1 ps (FF), +20.0 ps (SS)
+Farthest clk port register from mean     28.4 ps SS, 30.1 ps TT, 31.3 ps
+                                         FF (bound 33.3 ps), all
+                                         ``out_payload_q[23]`` of slice 3
+Clock pin slew, TT                       27.7 ps (bound 60)
+Static IR drop                           1.63% VDD, 1.68% VSS (bound 3%)
+Power, workload at TT                    619.9 mW
+Gate simulation                          20 of 20
+DRC                                      pass, 141 of 704 windows
+RTL to final netlist                     40,172 registers and 5,099
+                                         outputs proved
+=======================================  ==================================
+
+The port register offset is closest to its bound at FF, 2.0 ps inside it;
+the flow's own measure gave 28.8 ps. ``runs/signoff.csv`` holds the run's
+21 recorded figures under ``mistelbach_ni_b``.
