@@ -69,6 +69,8 @@ no sign-off ran in the clean folder.
 ===============
 
 None has run yet. Revision B's whole sign-off run (with ``--record``, on
-run B11) comes first: the sign-off command's record check compares a run's
-main figures with the run's row in runs/signoff.csv, and revision B has no
-row yet.
+run B11) came first, since the sign-off command's record check compares a
+run's main figures with the run's row in runs/signoff.csv: it printed
+SIGNOFF PASS (runs/b9_closure.rst, section 6), and both revisions now have
+a row. The release runs, ``make release`` and then
+``make release REVISION=B``, each need a session of their own.

@@ -17,29 +17,33 @@ printed SIGNOFF PASS (`signoff run signoff/mistelbach_ni.toml -j 6 --record`,
 Run A17 is built by `make final` from commit `8a29d83`, and `make final`
 at commit `e791e3f` rebuilt the same final DEF, netlist and parasitics, byte
 for byte. The project's own checks of `make signoff` passed on it. Figures
-that rest on the register files' typical-only view are estimates. Revision
-B, run B11 (`make final REVISION=B` at commit `8f54dbc`), meets setup and
-hold in the flow and in the sign-off command's slack check, but has had no
-whole sign-off run, so it is not signed off. A dash means not measured.
+that rest on the register files' typical-only view are estimates.
+Revision B is signed off too: the whole run
+`signoff run signoff/mistelbach_ni_b.toml -j 6 --record` on run B11
+(`make final REVISION=B` at commit `8f54dbc`) printed SIGNOFF PASS in
+5 h 42 min, started at commit `e032095`. A fresh checkout of commit `e032095`
+rebuilt both layouts byte for byte (runs/release.rst). Neither revision is
+released yet: no run under the release bars has been made. A dash means not
+measured.
 
 | Target | Limit | Revision A, run A17 | Revision B, run B11 |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | not run |
-| Setup at SS, clk 666.7 ps | slack >= 0 | +18.5 ps | +3.6 ps (sign-off slack alone) |
-| Hold at FF | slack >= 0 | +9.0 ps | +9.1 ps (sign-off slack alone) |
-| Port registers from the mean clock arrival | 33.3 ps (5% of the period) | 25.4 ps at SS, 16.6 at TT, 13.9 at FF | 28.8 ps (flow checks) |
-| Clock pin slew at TT | at most 60 ps | 28.9 ps | - |
-| Constraints, exceptions, checks of the SDC | pass | pass | - |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at SS, clk 666.7 ps | slack >= 0 | +18.5 ps | +3.6 ps |
+| Hold at FF | slack >= 0 | +9.0 ps | +9.1 ps |
+| Port registers from the mean clock arrival | 33.3 ps (5% of the period) | 25.4 ps at SS, 16.6 at TT, 13.9 at FF | 28.4 ps at SS, 30.1 at TT, 31.3 at FF |
+| Clock pin slew at TT | at most 60 ps | 28.9 ps | 27.7 ps |
+| Constraints, exceptions, checks of the SDC | pass | pass | pass |
 | Port buffers, slew, capacitance | pass | pass | pass |
-| Static IR drop per rail | at most 3% | 1.48% VDD, 1.68% VSS | - |
-| Gate simulation | every run passes | 20 of 20 | - |
+| Static IR drop per rail | at most 3% | 1.48% VDD, 1.68% VSS | 1.63% VDD, 1.68% VSS |
+| Gate simulation | every run passes | 20 of 20 | 20 of 20 |
 | Die area | A: 78,000 um2, B: 67,200 um2 | 77,927 um2 (504.576 x 154.440 um) | 67,118 um2 (434.592 x 154.440 um) |
 | Utilization | A: 50%, B: 58% | 50.0% | 58.2% |
 | Frozen netlist of revision B | logic and ports kept | - | pass |
 | Router DRC markers | 0 | 0 | 0 |
-| DRC | no new rule | pass, 164 of 816 windows | - |
-| LVS, grid, macros, placement, crossings | pass | pass | placement pass |
-| Equivalence | proved | final netlist to RTL proved | equal to A, 43,061 registers paired by name |
+| DRC | no new rule | pass, 164 of 816 windows | pass, 141 of 704 windows |
+| LVS, grid, macros, placement, crossings | pass | pass | pass |
+| Equivalence | proved | final netlist to RTL proved | final netlist to RTL proved; equal to A, 43,061 registers paired by name |
 | Pins against revision A | north, south, west unchanged | - | 8,449 pins unchanged, 88 east pins moved with the edge |
 | SLVT share | at most 35% of cells | 11.8% | - |
 | Scan chains | at most 600 flops | 80 chains, 125 to 562 flops, all shift | A's chains, proved with scan_en free |
@@ -49,32 +53,38 @@ whole sign-off run, so it is not signed off. A dash means not measured.
 | Marker to first released line | at most 7 cycles | 6 cycles | same RTL |
 | Mutants caught | 85% and 70% | 30 of 30, 20 of 20 | same RTL |
 | Coverage, lines and branches | 90% | 100%, 99.7% | same RTL |
-| Power, workload at TT | none | 621 mW, of which 129 mW standard cells | - |
+| Power, workload at TT | none | 621 mW, of which 129 mW standard cells | 620 mW |
 | Idle power share at TT | at most 15% | 5.3% (6.8 of 128.7 mW) | - |
 
 Revision A's figures come from the whole sign-off run, except the SLVT
 share, the scan chains and the idle power share, which come from the
 project's own checks on run A17 (runs/a7_closure.rst). Revision B's come
-from the flow,
-from `make equiv-b` and `make compare-pins`, and from the sign-off
-command's lock, frozen, placement, slack and electrical checks run alone
-(runs/b9_closure.rst).
+from its whole sign-off run (runs/b9_closure.rst, section 6), except the
+die and utilization (its frozen and placement checks run alone on the same
+layout), the pin comparison (`make compare-pins`) and the proof against
+revision A (`make equiv-b`). The project's own checks of
+`make signoff REVISION=B` (SLVT share, scan flush, idle power and the
+rest) have not been run on revision B.
 
 ## Status
 
 Closed: the specification, the protocol models, the full RTL and its
 self-checking testbench, constraints for both modes, the layout flow from
 synthesis through routing, ECO and a merged GDS, revision A's sign-off, the
-hand-off views of both revisions (`make views`), revision B's equivalence
-proof against revision A and the pin comparison of the two abstracts.
+hand-off views of both revisions (`make views`), revision B's sign-off,
+its equivalence proof against revision A and the pin comparison of the two
+abstracts.
 
-Open: revision B's whole sign-off run, with its port registers 28.8 ps
-from the mean clock arrival in the flow, close to the bound of 33.3 ps; the release of both
-revisions; the hold cells, 12% of revision A's cells, two thirds of them on
-scan links. The whole sign-off run took 6 h 9 min, most of it in the
-timing audit, which traces each of 3,355 inputs alone before and after the
-exceptions, so a revision's whole run needs a session of its own.
-signoff/pending lists each open item with its figure.
+Open: the release of both revisions (`make release`, then
+`make release REVISION=B`, each from a clean checkout with an empty build
+folder); the project's own checks of `make signoff REVISION=B`; revision
+B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
+inside the bound of 33.3 ps; the hold cells, 12% of revision A's cells, two
+thirds of them on scan links. A whole sign-off run takes 5 h 42 min to
+6 h 9 min, most of it in the timing audit, which traces each of 3,355
+inputs alone before and after the exceptions, so each release run needs a
+session of its own.
+signoff/pending is empty: no check of the sign-off command fails on either revision.
 [runs/a7_closure.rst](runs/a7_closure.rst) gives runs A12 to A17 and the
 whole sign-off run, and [runs/b9_closure.rst](runs/b9_closure.rst) runs B5
 to B11.
