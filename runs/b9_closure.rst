@@ -230,3 +230,8 @@ RTL to final netlist                     40,172 registers and 5,099
 The port register offset is closest to its bound at FF, 2.0 ps inside it;
 the flow's own measure gave 28.8 ps. ``runs/signoff.csv`` holds the run's
 21 recorded figures under ``mistelbach_ni_b``.
+
+``doc/layout_b.png`` is run B11's final DEF drawn by ``make picture
+REVISION=B`` (``flow/picture.tcl``): cell density over the outline, with
+the column and pin edge labels, the same drawing as revision A's
+``doc/layout.png``.

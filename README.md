@@ -9,6 +9,8 @@ ASAP7 at 1.5 GHz, with 46 two-port register files.
 
 ![Revision A, routed (run A17): cell density, columns and pin edges](doc/layout.png)
 
+Revision B (run B11), 70 um narrower on the east edge: [doc/layout_b.png](doc/layout_b.png).
+
 ## Targets and results
 
 Revision A is signed off. The whole run of the sign-off command on run A17
