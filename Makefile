@@ -262,7 +262,7 @@ check-vt: $(FLOW_DIR)/6_final.gds
 
 # Standard-cell power of the idle run against the workload's, at TT. The
 # sign-off command's power check gives both, each over its run's window.
-POWER_WORKLOAD ?= build/signoff/$(TOP)/report.json
+POWER_WORKLOAD ?= build/signoff/$(basename $(notdir $(CONFIG)))/report.json
 POWER_IDLE     := build/signoff/power_idle_$(REVISION)
 
 idle-power: $(FLOW_DIR)/6_final.gds

@@ -235,3 +235,33 @@ the flow's own measure gave 28.8 ps. ``runs/signoff.csv`` holds the run's
 REVISION=B`` (``flow/picture.tcl``): cell density over the outline, with
 the column and pin edge labels, the same drawing as revision A's
 ``doc/layout.png``.
+
+7. Own checks of make signoff on run B11
+========================================
+
+After the whole run, each own check of ``make signoff REVISION=B`` ran
+alone on run B11 (the target itself, which would run the whole sign-off
+again, was not run). All passed:
+
+======================  =====================================================
+Check                   Result
+======================  =====================================================
+check-floorplan         pass; utilization 55.0% of the core at placement
+                        (at most 58%)
+check-flow              pass; farthest hclk port register 2.2 ps from the
+                        mean, register file clock pins 259.4 to 297.2 ps
+check-vt                SLVT 9.8% of 137,543 cells
+scan-flush              80 chains, 40,167 flops, longest 562: pass
+reset-x                 pass
+check-cases,            every bad case fails as it should
+check-cases-own,
+check-cases-b
+equiv-b                 equal, 43,061 registers paired by name
+idle-power              4.58% (5.856 of 127.837 mW), at most 15%
+======================  =====================================================
+
+The idle power target first failed: it read the workload report from
+revision A's report folder, which a mistaken second run had emptied. It now
+reads the report folder of the revision's own configuration; the figure
+above is ``scripts/idle_power_share.py`` run on revision B's whole-run
+report and its idle run.

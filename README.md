@@ -47,8 +47,8 @@ measured.
 | LVS, grid, macros, placement, crossings | pass | pass | pass |
 | Equivalence | proved | final netlist to RTL proved | final netlist to RTL proved; equal to A, 43,061 registers paired by name |
 | Pins against revision A | north, south, west unchanged | - | 8,449 pins unchanged, 88 east pins moved with the edge |
-| SLVT share | at most 35% of cells | 11.8% | - |
-| Scan chains | at most 600 flops | 80 chains, 125 to 562 flops, all shift | A's chains, proved with scan_en free |
+| SLVT share | at most 35% of cells | 11.8% | 9.8% |
+| Scan chains | at most 600 flops | 80 chains, 125 to 562 flops, all shift | A's 80 chains, 125 to 562 flops, all shift; proved with scan_en free |
 | Received throughput | at least 384 GB/s | 384 GB/s | same RTL |
 | Sent throughput | at least 96 GB/s | 96 GB/s | same RTL |
 | Passing store, plane to scratchpad | at most 5 cycles | 4 cycles | same RTL |
@@ -56,7 +56,7 @@ measured.
 | Mutants caught | 85% and 70% | 30 of 30, 20 of 20 | same RTL |
 | Coverage, lines and branches | 90% | 100%, 99.7% | same RTL |
 | Power, workload at TT | none | 621 mW, of which 129 mW standard cells | 620 mW |
-| Idle power share at TT | at most 15% | 5.3% (6.8 of 128.7 mW) | - |
+| Idle power share at TT | at most 15% | 5.3% (6.8 of 128.7 mW) | 4.6% (5.9 of 127.8 mW) |
 
 Revision A's figures come from the whole sign-off run, except the SLVT
 share, the scan chains and the idle power share, which come from the
@@ -64,9 +64,10 @@ project's own checks on run A17 (runs/a7_closure.rst). Revision B's come
 from its whole sign-off run (runs/b9_closure.rst, section 6), except the
 die and utilization (its frozen and placement checks run alone on the same
 layout), the pin comparison (`make compare-pins`) and the proof against
-revision A (`make equiv-b`). The project's own checks of
-`make signoff REVISION=B` (SLVT share, scan flush, idle power and the
-rest) have not been run on revision B.
+revision A (`make equiv-b`), and the SLVT share, scan chains and idle
+power share, which come from the project's own checks of
+`make signoff REVISION=B`, each run alone on run B11 after the whole run
+(runs/b9_closure.rst, section 7).
 
 ## Status
 
@@ -79,10 +80,12 @@ abstracts.
 
 Open: the release of both revisions (`make release`, then
 `make release REVISION=B`, each from a clean checkout with an empty build
-folder); the project's own checks of `make signoff REVISION=B`; revision
-B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
+folder); revision B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
 inside the bound of 33.3 ps; the hold cells, 12% of revision A's cells, two
-thirds of them on scan links. A whole sign-off run takes 5 h 42 min to
+thirds of them on scan links; the project's floorplan check measures
+utilization at placement (revision B 55.0% against its 58%), while the
+58.2% in the table is the sign-off command's figure on the routed design.
+A whole sign-off run takes 5 h 42 min to
 6 h 9 min, most of it in the timing audit, which traces each of 3,355
 inputs alone before and after the exceptions, so each release run needs a
 session of its own.
