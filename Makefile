@@ -265,35 +265,55 @@ check-vt: $(FLOW_DIR)/6_final.gds
 POWER_WORKLOAD ?= build/signoff/$(basename $(notdir $(CONFIG)))/report.json
 POWER_IDLE     := build/signoff/power_idle_$(REVISION)
 
-idle-power: $(FLOW_DIR)/6_final.gds
+idle-power:
+	$(MAKE) --no-print-directory idle-power-run
+	$(MAKE) --no-print-directory idle-power-share
+
+idle-power-run: $(FLOW_DIR)/6_final.gds
 	$(SIGNOFF) run $(CONFIG) --only power -D layout=$(REVISION) -D power_run=test=idle --out $(POWER_IDLE)
+
+idle-power-share:
 	$(PYTHON) scripts/idle_power_share.py $(POWER_WORKLOAD) $(POWER_IDLE)/report.json
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of a revision, then the project's own checks of what the
+# The whole sign-off of a revision and the project's own checks of what the
 # command does not measure. Outside CI: the whole run of run A17 took
-# 6 h 9 min, most of it in the timing audit's two mode sessions.
+# 6 h 9 min, most of it in the timing audit's two mode sessions, which hold
+# 17.4 GB from about 70 minutes in to the end (run B11's whole run). The own
+# checks start SIGNOFF_OWN_AFTER seconds into the run, past its memory-heavy
+# checks (the whole run peaked at 34.9 GB, idle-power's power run at
+# 12.5 GB, on a machine of 47 GB), and run beside the audit. idle-power's
+# share, which reads the whole run's report, comes last.
 # RELEASE=1 applies the release bars, under which any open item fails.
-SIGNOFF_OWN := check-floorplan check-flow check-vt idle-power scan-flush reset-x check-cases check-cases-own
+SIGNOFF_OWN := check-floorplan check-flow check-vt idle-power-run scan-flush reset-x check-cases check-cases-own
 ifeq ($(REVISION),B)
 SIGNOFF_OWN += equiv-b check-cases-b
 endif
-SIGNOFF_OUT   := build/signoff/$(basename $(notdir $(CONFIG)))
-SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_LAST      := idle-power-share
+SIGNOFF_OUT       := build/signoff/$(basename $(notdir $(CONFIG)))
+SIGNOFF_FLAGS     := -j 6 $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_OWN_AFTER ?= 5400
 
-.PHONY: signoff release
+.PHONY: signoff release idle-power idle-power-run idle-power-share
 
 # The command exits 0 on SIGNOFF OPEN too, so only its printed verdict counts
 signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff
 	@passed=0; failed=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log & whole=$$!; \
+	waited=0; \
+	while kill -0 $$whole 2>/dev/null && [ $$waited -lt $(SIGNOFF_OWN_AFTER) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	for step in $(SIGNOFF_OWN); do \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT).$$step.log 2>&1; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "signoff: $$step failed, see $(SIGNOFF_OUT).$$step.log"; fi; \
+	done; \
+	wait $$whole; \
 	if tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: the sign-off command did not print SIGNOFF PASS"; fi; \
-	for step in $(SIGNOFF_OWN); do \
+	for step in $(SIGNOFF_LAST); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
