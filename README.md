@@ -112,8 +112,8 @@ flow at full size to the final database, the floorplan and flow checks, the
 early sign-off check, the equivalence proof of the final netlist and the bad
 cases of the project's own checks, then revision B's layout from revision
 A's final netlist, B's proof against A register by register and that
-proof's bad case, and ends with a count of passed and failed steps. `make signoff` (outside CI) runs the whole sign-off and then the
-project's own checks, and `make model` runs the protocol models (Debian
+proof's bad case, and ends with a count of passed and failed steps. `make signoff` (outside CI) runs the whole sign-off and, 90
+minutes in, beside its timing audit, the project's own checks, and `make model` runs the protocol models (Debian
 package rumur).
 
 The project needs the installed `signoff` command, which is its sign-off,
