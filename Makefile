@@ -165,8 +165,8 @@ $(FLOW_DIR)/views.done: $(FLOW_DIR)/views.sha256 $(FLOW_DIR)/6_final.gds
 # Checks and pictures
 # ============================================================================
 
-check-floorplan: $(FLOW_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --revision $(REVISION) --settings flow/settings.tcl
+check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --routed $(FLOW_DIR)/6_final.def --revision $(REVISION) --settings flow/settings.tcl
 
 picture: $(FLOW_DIR)/3_place.def
 	PICTURE_DEF=$(lastword $(wildcard $(FLOW_DIR)/3_place.def $(FLOW_DIR)/6_final.def)) PICTURE_PNG=$(FLOW_DIR)/layout.png \
@@ -239,6 +239,8 @@ check-cases: $(FLOW_DIR)/6_final.gds
 	! $(PYTHON) scripts/check_flow.py --dir tests/cases/check_flow_bad --pending /dev/null > build/cases/check_flow_bad.log
 	grep -q '^FAIL  flow_port_buffers' build/cases/check_flow_bad.log
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --revision A --settings flow/settings.tcl
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --routed tests/cases/check_floorplan_bad.def --revision $(REVISION) --settings flow/settings.tcl > build/cases/check_floorplan_routed_bad.log
+	grep -q '^FAIL  utilization of the routed design' build/cases/check_floorplan_routed_bad.log
 	! $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_bad.v
 	! $(PYTHON) scripts/idle_power_share.py tests/cases/idle_power_bad/workload.json tests/cases/idle_power_bad/idle.json
 	$(PYTHON) scripts/compare_pins.py tests/cases/compare_pins_bad/revision_a.lef tests/cases/compare_pins_bad/revision_b.lef > build/cases/compare_pins_bad.log; test $$? -eq 1

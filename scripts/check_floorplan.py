@@ -152,7 +152,8 @@ def check_outline(report, design, settings, revision):
     return width, height
 
 
-def check_utilization(report, design, sizes, classes, revision, settings):
+def utilization(report, design, sizes, classes, settings):
+    """Placed cells and macros over the core, fillers and decaps aside."""
     dbu = design["dbu"]
     margin = float(settings["edge_margin"])
     x0, y0, x1, y1 = design["die"]
@@ -164,8 +165,21 @@ def check_utilization(report, design, sizes, classes, revision, settings):
             return
         if not classes.get(master, "").startswith("CORE SPACER"):
             used += sizes[master][0] * sizes[master][1]
-    percent = 100 * used / core
-    report.check(percent <= UTILIZATION[revision], f"utilization {percent:.1f}% of the core, at most {UTILIZATION[revision]:.0f}% (revision {revision})")
+    return 100 * used / core
+
+
+def check_utilization(report, design, sizes, classes, revision, settings):
+    percent = utilization(report, design, sizes, classes, settings)
+    if percent is not None:
+        report.check(percent <= UTILIZATION[revision], f"utilization {percent:.1f}% of the core, at most {UTILIZATION[revision]:.0f}% (revision {revision})")
+
+
+def check_routed_utilization(report, routed, sizes, classes, revision, settings):
+    """The revision's utilization target holds for the routed design, to a
+    whole percent: the tree, repair and hold cells come on top of placement."""
+    percent = utilization(report, routed, sizes, classes, settings)
+    if percent is not None:
+        report.check(round(percent) == UTILIZATION[revision], f"utilization of the routed design {percent:.1f}% of the core, {UTILIZATION[revision]:.0f}% to a whole percent (revision {revision})")
 
 
 def macro_slots(design, classes, settings):
@@ -383,6 +397,7 @@ def check_layers(report, design, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--routed", help="the routed DEF, held to the utilization target")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--revision", choices=["A", "B"], required=True)
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
@@ -396,6 +411,8 @@ def main():
     report = Report()
     check_outline(report, design, settings, args.revision)
     check_utilization(report, design, sizes, classes, args.revision, settings)
+    if args.routed:
+        check_routed_utilization(report, read_def(args.routed), sizes, classes, args.revision, settings)
     slots = check_macros(report, design, sizes, classes, settings)
     check_keepouts(report, design, sizes, classes, settings, slots)
     check_pins(report, design, settings, args.revision)
