@@ -40,7 +40,7 @@ measured.
 | Static IR drop per rail | at most 3% | 1.48% VDD, 1.68% VSS | 1.63% VDD, 1.68% VSS |
 | Gate simulation | every run passes | 20 of 20 | 20 of 20 |
 | Die area | A: 78,000 um2, B: 67,200 um2 | 77,927 um2 (504.576 x 154.440 um) | 67,118 um2 (434.592 x 154.440 um) |
-| Utilization | A: 50%, B: 58% | 50.0% | 58.2% |
+| Utilization of the routed design | A: 50%, B: 58% | 50.0% | 58.2% |
 | Frozen netlist of revision B | logic and ports kept | - | pass |
 | Router DRC markers | 0 | 0 | 0 |
 | DRC | no new rule | pass, 164 of 816 windows | pass, 141 of 704 windows |
@@ -58,6 +58,10 @@ measured.
 | Power, workload at TT | none | 621 mW, of which 129 mW standard cells | 620 mW |
 | Idle power share at TT | at most 15% | 5.3% (6.8 of 128.7 mW) | 4.6% (5.9 of 127.8 mW) |
 
+The utilization of the routed design is the sign-off command's figure,
+and the project's floorplan check (`make check-floorplan`), run alone on
+runs A17 and B11 at commit `b918d51`, measures the same 50.0% and 58.2%;
+it also holds the placed design under the target (47.2% and 55.0%).
 Revision A's figures come from the whole sign-off run, except the SLVT
 share, the scan chains and the idle power share, which come from the
 project's own checks on run A17 (runs/a7_closure.rst). Revision B's come
@@ -82,10 +86,7 @@ Open: the release of both revisions (`make release`, then
 `make release REVISION=B`, each from a clean checkout with an empty build
 folder); revision B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
 inside the bound of 33.3 ps; the hold cells, 12% of revision A's cells, two
-thirds of them on scan links; the project's floorplan check measures
-utilization at placement (revision B 55.0% against its 58%), while the
-58.2% in the table is the sign-off command's figure on the routed design.
-A whole sign-off run takes 5 h 42 min to
+thirds of them on scan links. A whole sign-off run takes 5 h 42 min to
 6 h 9 min, most of it in the timing audit, which traces each of 3,355
 inputs alone before and after the exceptions, so each release run needs a
 session of its own.
