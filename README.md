@@ -24,9 +24,13 @@ Revision B is signed off too: the whole run
 `signoff run signoff/mistelbach_ni_b.toml -j 6 --record` on run B11
 (`make final REVISION=B` at commit `8f54dbc`) printed SIGNOFF PASS in
 5 h 42 min, started at commit `e032095`. A fresh checkout of commit `e032095`
-rebuilt both layouts byte for byte (runs/release.rst). Neither revision is
-released yet: no run under the release bars has been made. A dash means not
-measured.
+rebuilt both layouts byte for byte (runs/release.rst). Revision A's release
+run, `make release` from a fresh checkout with an empty build folder at
+commit `27ac435`, printed SIGNOFF PASS under the release bars
+(`--release`, 6 h 6 min, record check within 2% on all 23 figures), and its
+own checks and views passed; its figures equal the table's (runs/release.rst,
+section 3). Revision B's release run has not been made, so release 1.0 is
+not claimed. A dash means not measured.
 
 | Target | Limit | Revision A, run A17 | Revision B, run B11 |
 |---|---|---|---|
@@ -77,14 +81,14 @@ power share, which come from the project's own checks of
 
 Closed: the specification, the protocol models, the full RTL and its
 self-checking testbench, constraints for both modes, the layout flow from
-synthesis through routing, ECO and a merged GDS, revision A's sign-off, the
+synthesis through routing, ECO and a merged GDS, revision A's sign-off and its release run, the
 hand-off views of both revisions (`make views`), revision B's sign-off,
 its equivalence proof against revision A and the pin comparison of the two
 abstracts.
 
-Open: the release of both revisions (`make release`, then
-`make release REVISION=B`, each from a clean checkout with an empty build
-folder); revision B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
+Open: revision B's release run (`make release REVISION=B`, in the
+checkout of revision A's release, whose B layout is already rebuilt equal to
+run B11's), and with it release 1.0; revision B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
 inside the bound of 33.3 ps; the hold cells, 12% of revision A's cells, two
 thirds of them on scan links. A whole sign-off run takes 5 h 42 min to
 6 h 9 min, most of it in the timing audit, which traces each of 3,355
