@@ -16,9 +16,10 @@ fails) from a clean checkout with an empty build folder, the project's own
 checks of ``make signoff``, the hand-off views, and last the comparison of
 the two released abstracts. ``make release`` and then
 ``make release REVISION=B`` run these steps in that order. A whole run takes
-about six hours, most of it in the timing audit, and the machine runs one
-whole sign-off at a time, so each revision's release run needs a session of
-its own.
+six hours on the first machine (section 3.1) and under three on its
+replacement (section 3.2), most of it in the timing audit, and the machine
+runs one whole sign-off at a time, so each revision's release run had a
+session of its own.
 
 2. Clean rebuild at commit ``e032095``
 ======================================
@@ -113,12 +114,79 @@ pass; no README figure needed a correction. Every hand-off view of the
 release folder but the GDS equals run A17's byte for byte; the GDS was not
 compared beyond that (section 2 gives its date records).
 
-3.2 Revision B, not yet run
----------------------------
+3.2 Revision B, released
+------------------------
 
-In the same clone, ``make final REVISION=B`` (8 min) rebuilt revision B's
-start netlist, final DEF, netlist and SPEF equal to run B11's byte for
-byte. Its release run, ``make release REVISION=B`` in that clone, ending
-with the pin comparison of the two released abstracts, has not run: a
-whole sign-off run takes about six hours, and the machine runs one at a
-time.
+The machine that ran section 3.1 was replaced before this run, and its
+build folders went with it, so the release clone was made again: a fresh
+clone of commit ``d407077``, with build/ linked to an empty folder. Against
+commit ``27ac435`` it changes only the floorplan check (which now also holds
+the routed design to the utilization target), its bad case, the README and
+this record; no input of a layout stage, of the sign-off configuration or
+of the views. The clone ran ``make final`` (revision A, 5 min, 8 threads),
+``make final REVISION=B`` (6 min) and ``make views`` (revision A, 1 min).
+The flow's own lines equal those that the run records give for runs A17
+and B11: after the ECO, A at setup +12.1 ps and hold +9.4 ps with 8,121
+nets rerouted, B at +5.8 and +9.5 ps with 8,026; no byte comparison with
+the earlier folders could be made. The sign-off command's record check
+below compares the main figures with the runs' rows.
+
+Then ``make release REVISION=B`` ran at 22:56 on 23 December 2026: the
+layout was up to date, then ``make signoff RELEASE=1``, which ran
+``signoff run signoff/mistelbach_ni_b.toml -j 6 --release`` with the own
+checks starting 90 minutes in, then ``make views REVISION=B`` and last
+``make compare-pins`` on the two released abstracts. Its lines, from the
+log of that run (times in seconds from the start; own checks in between):
+
+::
+
+    PASS  lock, size, placement, structure, design, bench, grid, frozen,
+          coverage, crossings, equiv, lvs, rtl, parasitics, electrical,
+          slack, corners, macros                    (0 to 1034 s)
+    PASS  gatesim 1646 s, power 1929 s, ir 2326 s, routing 2337 s,
+          mutants 2886 s, drc 2896 s
+    signoff: check-floorplan, check-flow, check-vt, idle-power-run,
+          scan-flush, reset-x, check-cases, check-cases-own, equiv-b,
+          check-cases-b passed
+    PASS  exceptions 10252 s, clocks 10254 s, constrained 10254 s,
+          sdc 10260 s
+    PASS  goals     4 of 4 items passed
+    PASS  record    23 of 23 items passed
+    N/A   antenna, rebuilt, levels, faults
+    SIGNOFF PASS mistelbach_ni_b: 30 passed; not applicable: antenna,
+          rebuilt, levels, faults
+    idle_power_share_pct   4.58  limit 15.0
+    12 passed, 0 failed
+    compare pins: A 504.576 x 154.440 um, B 434.592 x 154.440 um
+    compare pins: 5152 north, 2494 south and 803 west pins compared for
+          place and layer
+    compare pins: 88 east pins compared for order and layer, edge moved
+          by -69.984 um, 0 at a new height
+    PINS PASS
+
+The report says ``release: true``, sign-off command version 1.6d, and
+lists no check as not run. The whole sign-off took 2 h 51 min (22:56 to
+01:47 on 24 December), the views 41 s; the machine's memory in use peaked
+at 28,958 MiB (``free -m``, sampled every 30 s). The replacement machine
+ran the sign-off command's first phase and its timing audit in under half
+the time that section 3.1 gives for the same steps (drc 2,896 s against
+6,875 s, sdc 10,260 s against 21,954 s); the reason was not looked into. The record check
+held all 23 of the run's main figures within 2% of revision B's row in
+runs/signoff.csv. The printed figures equal the README's revision B
+column: setup +3.6 ps (SS), hold +9.1 ps (FF), port registers 28.4, 30.1
+and 31.3 ps from the mean at SS, TT and FF, clock slew 27.7 ps, IR drop
+1.63% VDD and 1.68% VSS, power 619.9 mW, idle power share 4.6%, gate
+simulation 20 of 20, DRC pass, die 67,118 um2; no README figure needed a
+correction. The clock tables of both revisions' released views equal the
+ones in the integration notes. Revision A's views in this clone come from
+the rebuilt layout, not from the release run of section 3.1.
+
+4. Release 1.0
+==============
+
+Both revisions printed SIGNOFF PASS under the release bars from a clean
+checkout with an empty build folder, with their own checks and views
+(revision A at commit ``27ac435``, revision B at commit ``d407077``), and
+the comparison of the released abstracts printed PINS PASS. Release 1.0 is
+the commit that adds this section; its figures are those of runs A17 and
+B11, which the two release runs reproduced.

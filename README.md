@@ -13,24 +13,27 @@ Revision B (run B11), 70 um narrower on the east edge: [doc/layout_b.png](doc/la
 
 ## Targets and results
 
-Revision A is signed off. The whole run of the sign-off command on run A17
-printed SIGNOFF PASS (`signoff run signoff/mistelbach_ni.toml -j 6 --record`,
-6 h 9 min), and its figures are in runs/signoff.csv.
-Run A17 is built by `make final` from commit `8a29d83`, and `make final`
-at commit `e791e3f` rebuilt the same final DEF, netlist and parasitics, byte
-for byte. The project's own checks of `make signoff` passed on it. Figures
-that rest on the register files' typical-only view are estimates.
-Revision B is signed off too: the whole run
-`signoff run signoff/mistelbach_ni_b.toml -j 6 --record` on run B11
-(`make final REVISION=B` at commit `8f54dbc`) printed SIGNOFF PASS in
-5 h 42 min, started at commit `e032095`. A fresh checkout of commit `e032095`
-rebuilt both layouts byte for byte (runs/release.rst). Revision A's release
-run, `make release` from a fresh checkout with an empty build folder at
-commit `27ac435`, printed SIGNOFF PASS under the release bars
-(`--release`, 6 h 6 min, record check within 2% on all 23 figures), and its
-own checks and views passed; its figures equal the table's (runs/release.rst,
-section 3). Revision B's release run has not been made, so release 1.0 is
-not claimed. A dash means not measured.
+**Release 1.0** is the commit that adds section 4 of runs/release.rst.
+Both revisions printed SIGNOFF PASS under the release bars
+(`signoff run CONFIG -j 6 --release`) from a fresh checkout with an empty
+build folder, with the project's own checks and the hand-off views:
+revision A by `make release` at commit `27ac435` (6 h 6 min), revision B by
+`make release REVISION=B` at commit `d407077` (2 h 51 min on a replacement
+machine), which ends with the comparison of the two released abstracts
+(PINS PASS). Between the two commits only the floorplan check, its bad case
+and the docs changed. Each release run's record check held its 23 main
+figures within 2% of the runs' rows in runs/signoff.csv, and each printed
+the figures of the table below, which come from runs A17 and B11
+(runs/release.rst).
+
+Run A17 is built by `make final` from commit `8a29d83`; the whole run
+`signoff run signoff/mistelbach_ni.toml -j 6 --record` on it printed
+SIGNOFF PASS (6 h 9 min). Run B11 is built by `make final REVISION=B` from
+commit `8f54dbc`; `signoff run signoff/mistelbach_ni_b.toml -j 6 --record`
+on it printed SIGNOFF PASS (5 h 42 min, started at commit `e032095`). A
+fresh checkout of commit `e032095` rebuilt both layouts byte for byte.
+Figures that rest on the register files' typical-only view are estimates.
+A dash means not measured.
 
 | Target | Limit | Revision A, run A17 | Revision B, run B11 |
 |---|---|---|---|
@@ -81,19 +84,17 @@ power share, which come from the project's own checks of
 
 Closed: the specification, the protocol models, the full RTL and its
 self-checking testbench, constraints for both modes, the layout flow from
-synthesis through routing, ECO and a merged GDS, revision A's sign-off and its release run, the
-hand-off views of both revisions (`make views`), revision B's sign-off,
-its equivalence proof against revision A and the pin comparison of the two
-abstracts.
+synthesis through routing, ECO and a merged GDS, the sign-off and release
+runs of both revisions, the hand-off views of both revisions
+(`make views`), revision B's equivalence proof against revision A and the
+pin comparison of the two released abstracts: release 1.0.
 
-Open: revision B's release run (`make release REVISION=B`, in the
-checkout of revision A's release, whose B layout is already rebuilt equal to
-run B11's), and with it release 1.0; revision B's port registers, 31.3 ps from the mean clock arrival at FF, 2.0 ps
-inside the bound of 33.3 ps; the hold cells, 12% of revision A's cells, two
-thirds of them on scan links. A whole sign-off run takes 5 h 42 min to
-6 h 9 min, most of it in the timing audit, which traces each of 3,355
-inputs alone before and after the exceptions, so each release run needs a
-session of its own.
+Open, as weaknesses with their figures: revision B's port registers,
+31.3 ps from the mean clock arrival at FF, 2.0 ps inside the bound of
+33.3 ps; the hold cells, 12% of revision A's cells, two thirds of them on
+scan links. A whole sign-off run took 5 h 42 min to 6 h 9 min on the first
+machine and 2 h 51 min on its replacement, most of it in the timing audit,
+which traces each of 3,355 inputs alone before and after the exceptions.
 signoff/pending is empty: no check of the sign-off command fails on either revision.
 [runs/a7_closure.rst](runs/a7_closure.rst) gives runs A12 to A17 and the
 whole sign-off run, and [runs/b9_closure.rst](runs/b9_closure.rst) runs B5
