@@ -188,5 +188,5 @@ Both revisions printed SIGNOFF PASS under the release bars from a clean
 checkout with an empty build folder, with their own checks and views
 (revision A at commit ``27ac435``, revision B at commit ``d407077``), and
 the comparison of the released abstracts printed PINS PASS. Release 1.0 is
-the commit that adds this section; its figures are those of runs A17 and
+commit ``209da76``, which adds this section; its figures are those of runs A17 and
 B11, which the two release runs reproduced.

@@ -13,7 +13,8 @@ Revision B (run B11), 70 um narrower on the east edge: [doc/layout_b.png](doc/la
 
 ## Targets and results
 
-**Release 1.0** is the commit that adds section 4 of runs/release.rst.
+**Release 1.0** is commit `209da76` (tag `release-1.0`), which adds section 4
+of runs/release.rst.
 Both revisions printed SIGNOFF PASS under the release bars
 (`signoff run CONFIG -j 6 --release`) from a fresh checkout with an empty
 build folder, with the project's own checks and the hand-off views:
