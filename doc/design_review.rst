@@ -9,9 +9,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading of the plan added five cases.
 Each finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it. A
-case that is not yet covered says so. Every bench run named here passes on the
-current RTL, and the mutant check catches 29 of 30 mutants of the whole design
-and 20 of 20 in control logic.
+case that is not yet covered says so. Every bench run named for release 1.0
+passes on its RTL, and the mutant check catches 29 of 30 mutants of the whole
+design and 20 of 20 in control logic.
 
 .. table:: Findings of the first review
 
@@ -35,22 +35,22 @@ and 20 of 20 in control logic.
                                                                     depth.
    6   The configuration handshake depends on the parity   high     The clk side ignores the handshake while the     Bench runs ``mesh_reset`` and
        of the write count when one domain is reset alone.           synchronized configuration reset level is low    ``cfg_reset``, each after an odd
-                                                                    and realigns after, and each mesh reset requests and an even number of writes.
-                                                                    a fresh snapshot.
+                                                                    and realigns after, and each mesh reset          and an even number of writes.
+                                                                    requests a fresh snapshot.
    7   Branch enables miss late credits and table          high     Credit counters on local gates, initialization   The closed-branch assertion in
        initialization, so credits leak and tables stay              in every enable, and an assertion that no        every unit, in every bench run.
        uninitialized.                                               register of a closed branch would change.
    8   Utilization sized from synthesis reads high after   high     The outline is sized from a placed and repaired  Floorplan check on routed run
-       routing growth, and an exact 3:1 in A makes B 2.6:1.         trial, A at 3.27:1 and B at 2.81:1.              A11 (49.3%) and revision B
-                                                                                                                     routed in run B3 (57%).
+       routing growth, and an exact 3:1 in A makes B                trial, A at 3.27:1 and B at 2.81:1.              A11 (49.3%) and revision B
+       2.6:1.                                                                                                        routed in run B3 (57%).
    9   The link band holds half the cell area in a quarter medium   Link band set from its contents, request buffer  Runs A2 and A3: link band 70.2
        of the height.                                               entries may move into the macro channels.        um, densest column 58%, no
                                                                                                                      global-route overflow.
    10  North pin slots run out on M5 and M7.               medium   M3 as a third pin layer, M7 straps short of the  Floorplan check on every run,
                                                                     pin zone, plane pins over the control column.    no overflow at the north edge
                                                                                                                      (run A8).
-   11  ``sp<k>_ready`` cannot stop the output stage in its medium   Ready registered at the pin with a two-entry     Bench run ``backpressure`` and
-       own cycle.                                                   skid buffer. See case 1 of the second reading.   the ready path in placed timing.
+   11  ``sp<k>_ready`` cannot stop the output stage in     medium   Ready registered at the pin with a two-entry     Bench run ``backpressure`` and
+       its own cycle.                                               skid buffer. See case 1 of the second reading.   the ready path in placed timing.
    12  Two slices remove about 14% of cells, not a third.  low      The split is recorded and cells are counted by   First synthesis run record;
                                                                     unit at the first synthesis.                     four slices kept for the
                                                                                                                      384 GB/s goal.
@@ -89,4 +89,42 @@ after the RTL freeze. It is listed with the same columns.
        register starts low stops the first clk edge of              registers behind it take the reset at the first  starts and all ones, with its
        mesh reset, so ``pl*_tx_valid``, ``pl*_rx_credit``           edge (specification section 5.2). The fault was  bad case. Sign-off gate-level
        and ``sp*_valid`` keep random values after it.               in the design, not in the testbench.             simulation.
+   === =================================================== ======== ================================================ =================================
+
+The plane-enable mask of release 1.1 changes the transmit decision and the
+configuration registers (specification, sections 2.1 and 3.4). Its review gave
+the five findings below, listed with the same columns. The bench runs
+``plane_mask`` and ``plane_reset`` are added by the testbench patch of the ECO,
+and findings 4 and 5 are covered by the ECO stage and its proofs.
+
+.. table:: Findings of the change review, release 1.1
+
+   === =================================================== ======== ================================================ =================================
+   No  Failing case                                        Severity Fix                                              Covered by
+   === =================================================== ======== ================================================ =================================
+   1   A store whose current plane is disabled stays on it high     A store on a disabled plane switches without the Bench run ``plane_mask``:
+       while no enabled plane is ``MARGIN`` credits ahead,          idle gap or the margin and waits in the decision candidate disabled, leaving a
+       while its destination is busy, or while the plane's          stage for marker room (specification, sections   disabled plane busy and idle,
+       marker queue is full, so the plane keeps taking the          2.1 and 3.4).                                    full marker queue, switch
+       stop's stores.                                                                                                pending, every bit clear,
+                                                                                                                     ``CTRL`` writes in traffic.
+   2   After ``hresetn`` alone, a write of another         high     None in the hardware, because a snapshot carries Bench run ``plane_reset``:
+       register, such as ``MARGIN``, carries ``PLANE_EN``           the registers as they read. The case is stated,  ``hresetn`` alone, then a
+       1111 to the mesh and puts a drained plane back in            software rewrites ``CTRL`` first, and            ``MARGIN`` write.
+       use.                                                         ``STATUS.PLANE_MASK`` shows the mask in use
+                                                                    (interface specification, section 6).
+   3   ``rst_n`` alone puts a quarter of the destinations  medium   Such a destination leaves with its first store,  Bench run ``plane_reset``:
+       back on each disabled plane, where they stay until           and that store's marker on the disabled plane is ``rst_n`` alone with a plane
+       an idle gap and a margin let them switch.                    stated (specification, section 5.2).             disabled, and an access in the
+                                                                                                                     first cycle after each reset.
+   4   Copying the cones of the changed registers from a   high     The change is made in place in the released      The ECO netlist proved equal to
+       new synthesis replaces the repaired decision logic           netlist.                                         the patched RTL, and, with
+       and costs more than revision B's setup margin.                                                                ``PLANE_EN`` held at 1111, to
+                                                                                                                     release 1.0's final netlist.
+   5   New flops placed on the nearest leaf can sit behind high     Each new flop takes its clock net from the       The ECO stage's check of each new
+       a closed branch gate and miss the capture pulse,             patched netlist, and one netlist change is       flop's clock driver. Revision B's
+       and scan chains chosen by distance in each revision          carried from A to B.                             ECO netlist proved equal to
+       break the proof of B against A.                                                                               revision A's. Bench run
+                                                                                                                     ``plane_mask``, ``CTRL`` writes
+                                                                                                                     with every branch gate closed.
    === =================================================== ======== ================================================ =================================

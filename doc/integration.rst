@@ -17,8 +17,7 @@ The hand-off views of each revision are built by ``make views`` (with
 ``REVISION=B`` for revision B) from the final database of the run that the
 following table names. Every figure in these notes comes
 from those views or from the layout sessions that wrote them, unless another
-source is named. Revision B's figures are provisional, because run B11 has
-had no whole sign-off run.
+source is named. Both runs printed SIGNOFF PASS in a whole sign-off run.
 
 .. table:: Revisions
 
@@ -26,7 +25,7 @@ had no whole sign-off run.
    Revision  Outline                Run    Commit    Setup slack at SS
    ========  =====================  =====  ========  ==========================================
    A         504.576 x 154.440 um   A17    8a29d83   +18.5 ps at sign-off
-   B         434.592 x 154.440 um   B11    8f54dbc   +3.6 ps, sign-off slack check alone
+   B         434.592 x 154.440 um   B11    8f54dbc   +3.6 ps at sign-off
    ========  =====================  =====  ========  ==========================================
 
 2. Pins
@@ -228,12 +227,20 @@ M8 straps on a 21.6 um pitch would cross the M7 straps, with VDD at
 y = 12.96 + 21.6 j um and VSS at y = 23.76 + 21.6 j um. That gives 392 VDD
 and 336 VSS points in revision A, and 336 and 288 in revision B.
 
-With those feed points, and each register file taken at 2.5 mW, the block's
-own static drop at sign-off of run A17 was 1.48% of the supply on VDD and
-1.68% on VSS. The top's grid drop comes on top of the block's, so of the 3%
-limit per rail the top keeps 1.52% on VDD and 1.32% on VSS, provided its M8
-straps land at least as densely as assumed. Revision B's drop has not been
-measured.
+With those feed points, and each register file taken at 2.5 mW, the whole
+sign-off runs measured the block's own static drop given in the following
+table, in percent of the supply. The top's grid drop comes on top of the
+block's, so the top keeps the rest of the 3% limit per rail, provided its M8
+straps land at least as densely as assumed.
+
+.. table:: Static IR drop and the top's share of the limit, in %
+
+   ========  =====  =========  =========  =========  =========
+   Revision  Run    Block VDD  Block VSS  Top VDD    Top VSS
+   ========  =====  =========  =========  =========  =========
+   A         A17    1.48       1.68       1.52       1.32
+   B         B11    1.63       1.68       1.37       1.32
+   ========  =====  =========  =========  =========  =========
 
 8. Timing models
 ================
@@ -275,8 +282,18 @@ limits:
   with its own constraints between asynchronous clocks.
 * They model the functional mode. ``scan_en`` has no arc, and the shift mode
   is timed flat with the netlist, the parasitics and the shift constraints.
-* The slow models give a ``clk`` minimum period of 654.6 ps for revision A
-  and 666.7 ps for revision B, from paths inside the block.
+* Revision A's slow model gives a ``clk`` minimum period of 654.6 ps, from
+  its worst path inside the block, which meets the period by 12.1 ps in the
+  layout flow of run A17. Revision B's slow model gives 666.7 ps, which is
+  the constrained period and not a path figure. In revision B, 28
+  ``scan_out`` pins (``scan_out[16]`` among them) have no port buffer and
+  share their net with functional logic, so the load that the top puts on
+  them enters internal paths. Sign-off timed these paths with the 8 fF of
+  the constraints. The model writer gives such paths no period beyond the
+  constrained one, so revision B's figure stops there. A one-off session on
+  run B11's database, not kept in the project, gave each of these pins a
+  buffer of its own, and the writer then gave 661.8 ps at constrained
+  periods of 666.7 ps and 1 ns.
 
 The kit has one set of wire rules, so the parasitics handed over under each
 corner's name are the same extraction. The following table lists the
@@ -313,4 +330,5 @@ top sees the following changes.
   scan chains, less A's clock tree, hold cells, port buffers and repair
   buffers, and with the repair cells of its own layout. ``make equiv-b`` proves it equal to revision
   A's, register by register. The clock insertion delay and the
-  timing models are its own, and provisional until revision B passes setup.
+  timing models are its own, written from run B11, whose whole sign-off run
+  passed with setup at +3.6 ps at SS and hold at +9.1 ps at FF.

@@ -148,7 +148,9 @@ read-only register is ignored. During ``hresetn`` every transfer is ignored.
    ======== ================ ===== ========= ===================================================
    Address  Register         Type  Reset     Fields
    ======== ================ ===== ========= ===================================================
-   0x000    ``CTRL``         RW    0x1       bit 0 ``SWITCH_EN``, flowlet switches allowed
+   0x000    ``CTRL``         RW    0xF1      bit 0 ``SWITCH_EN``, flowlet switches allowed.
+                                             Bits 7:4 ``PLANE_EN``, bit p set lets switches
+                                             use plane p (specification 2.1)
    0x004    ``STOP_ID``      RW    0x00      bits 7:0, this stop's number
    0x008    ``IDLE_GAP``     RW    0x0100    bits 15:0, idle cycles before a switch
    0x00C    ``MARGIN``       RW    0x4       bits 3:0, extra channel-0 credits for a switch
@@ -156,17 +158,47 @@ read-only register is ignored. During ``hresetn`` every transfer is ignored.
    0x014    ``ACK_ERRORS``   RO    0         bits 15:0, acknowledgement errors, saturating
    0x018    ``SWITCHES``     RO    0         bits 15:0, flowlet switches taken, saturating
    0x01C    ``STATUS``       RO    0         bit 0 ``MESH_READY``, the mesh domain has its
-                                             snapshot and ``st_ready`` may rise
+                                             snapshot and ``st_ready`` may rise.
+                                             Bits 7:4 ``PLANE_MASK``, the ``PLANE_EN`` value
+                                             that the mesh domain uses
    ======== ================ ===== ========= ===================================================
 
-The RW registers reach the mesh domain as one snapshot under the toggle
-handshake, at most 16 hclk cycles after the write's data phase. A write made
-while a snapshot is on its way is taken by the next snapshot, and the mesh
-domain never sees a mixture of two writes. Every decision made from the
-second cycle after a snapshot arrives uses it. The counters and ``MESH_READY`` return by a second
-handshake that repeats continuously, and a read shows them as they were at most
-32 hclk cycles earlier. The counters
-are cleared by ``rst_n`` and by nothing else.
+The RW registers, ``PLANE_EN`` included, reach the mesh domain as one snapshot
+under the toggle handshake, at most 16 hclk cycles after the write's data phase.
+A write made while a snapshot is on its way is taken by the next snapshot, and
+the mesh domain never sees a mixture of two writes. Every decision made from the
+second cycle after a snapshot arrives uses it. The counters, ``MESH_READY`` and
+``PLANE_MASK`` return by a second handshake that repeats continuously, and a
+read shows them as they were at most 32 hclk cycles earlier. The counters are
+cleared by ``rst_n`` and by nothing else. ``PLANE_MASK`` reads 0 after a
+configuration reset until the first status return, as ``MESH_READY`` does.
+After a mesh reset it may read 1111, the reset value of the mesh copy, until
+the snapshot has arrived.
+
+Software takes a plane out of use as follows:
+
+1. Write ``CTRL`` with ``SWITCH_EN`` set, the plane's bit of ``PLANE_EN`` clear
+   and at least one other bit set.
+2. Read ``STATUS`` until ``PLANE_MASK`` shows the written mask. Every decision
+   from then on uses it.
+3. Establish the drain of the plane as the specification's section 2.5
+   describes. The interface does not report it, and markers and
+   acknowledgements of this stop go on using the plane.
+
+A plane is put back in use by setting its bit again. Destinations return to it
+only by ordinary switches.
+
+After a configuration reset alone, the mesh domain keeps its last snapshot, and
+the next write of any RW register sends all four as they then read. Software
+therefore proceeds as follows:
+
+1. Read ``STATUS`` until ``MESH_READY`` is 1. ``PLANE_MASK`` then shows the mask
+   in use.
+2. Write ``CTRL`` first, with the ``SWITCH_EN`` and ``PLANE_EN`` that the mesh
+   domain is to use.
+3. Write the other RW registers that differ from their defaults. Until the
+   snapshot of the last of these writes arrives, the mesh domain uses the
+   defaults of the registers not yet written.
 
 7. Where requests meet
 ======================
@@ -195,4 +227,12 @@ are cleared by ``rst_n`` and by nothing else.
                                                          has cleared the quota
    two stores to one destination in consecutive cycles   the second sees the first's table update
    an AHB write while a snapshot is on its way           taken by the next snapshot
+   a ``CTRL`` write while stores are in flight           a store decided once the snapshot applies (section 6)
+                                                         uses the new mask, and a store that waits in the
+                                                         decision stage is decided again in every cycle. A store
+                                                         already sent stays on its plane. A switch already taken
+                                                         keeps its destination on the new plane until the
+                                                         acknowledgement, even if that plane is now disabled
+   a write of another RW register after a configuration  the snapshot carries ``PLANE_EN`` as 1111 and may put a
+   reset, before ``CTRL`` is rewritten                   disabled plane back in use
    ===================================================== =========================================================

@@ -374,3 +374,25 @@ exactly one acknowledgement per switch, and no unknown data read from a macro.
     write of the same entry.
 13. Grant gaps. ``sp<k>_ready`` is low for one and then for two cycles in the
     middle of a drain. No store is lost or reordered.
+
+7. Plane-enable mask
+====================
+
+The plane-enable mask of release 1.1 (specification, sections 2.1 and 3.4)
+changes only whether the transmit decision switches and to which plane. The
+message model already takes that decision as a free choice, under the guards
+that the mask leaves in place. A switch needs no switch pending, no marker of
+the destination in the old plane's queue and a credit on the new plane, and a
+store that stays needs a credit on its plane. Every run of a sender under any
+mask, changed at any time, is therefore a run of the model, and the checks of
+ownership, data, order, region and acknowledgement hold for it without a change
+to the model. The mask adds waits in the decision stage, for a credit of an
+enabled plane and for marker room. The receiver and the link free both without
+the waiting store, so the mask adds no deadlock. The pipeline model covers the
+receive slice, which the change leaves untouched. Neither model changes for
+release 1.1, and the results of section 4 stand.
+
+The models do not cover the choice among four planes, the two-entry marker
+queue shared by the destinations of a plane, the mask's snapshot or the resets.
+The bench runs ``plane_mask`` and ``plane_reset`` cover them (*Mistelbach-NI
+Design Review*, findings of release 1.1).

@@ -16,7 +16,9 @@ were sent.
 
 The block is one level, ``mistelbach_ni``, built in ASAP7 at 1.5 GHz. Its size
 parameter is ``NUM_SLICES``, the number of receive slices (planned 4, accepted
-2 to 4). This datasheet describes the design at ``NUM_SLICES`` = 4. The ports,
+2 to 4). This datasheet describes the design at ``NUM_SLICES`` = 4, in release
+1.1, which adds the plane-enable mask of section 2.1 to release 1.0 (commit
+209da76). The ports,
 registers and all that is visible at them are specified in the companion
 document *Mistelbach-NI Interface Specification*.
 
@@ -60,6 +62,24 @@ the store pipeline is doing.
 
 Each plane link sends at most one flit per cycle. An acknowledgement goes
 first, then a queued marker, then a store. A flit needs a credit of its channel.
+
+From release 1.1, ``CTRL.PLANE_EN`` selects the planes that switches may use.
+The mask acts only while ``SWITCH_EN`` is set, and it steers only this stop's
+stores. A disabled plane still carries markers, acknowledgements and the stores
+of other stops. The switch rule above changes as follows:
+
+* A disabled plane counts as having no channel-0 credits, so it is never
+  chosen.
+* A store whose current plane is disabled switches whatever its idle time and
+  ``MARGIN``, provided that its destination has no switch pending. It leaves on
+  the enabled plane with the most channel-0 credits in the cycle it goes (ties
+  to the lowest index), and it waits while no enabled plane has a credit or the
+  old plane's marker queue is full.
+* With every bit of the mask clear, no switch is taken.
+
+A destination with a switch pending stays on its plane until the
+acknowledgement, even if that plane is disabled, and its next store then
+leaves the plane.
 
 2.2 Receive
 -----------
@@ -159,6 +179,38 @@ still held for its source is free.
    acknowledgement for a destination with no switch   ignored, counted in ``ACK_ERRORS``
    pending
    ================================================== =========================================
+
+2.5 Draining a plane
+--------------------
+
+Software takes a plane out of use by clearing its bit of ``PLANE_EN``
+(*Mistelbach-NI Interface Specification*, section 6). The interface keeps no
+per-plane count of stores in flight, and no register shows a destination's
+plane or switch-pending bit. The interface therefore can not tell software that
+a disabled plane holds none of this stop's stores.
+
+What software can know is which stores may still go on the plane. Once a read
+of ``STATUS`` shows the plane clear in ``PLANE_MASK``, with ``SWITCH_EN`` set
+and another plane enabled, every decision uses the mask. A destination on the
+plane then leaves it with its next store, whose marker goes down the plane. A
+destination that sends nothing stays on the plane in its table entry but puts
+nothing on it. The exception is a destination whose switch onto the plane is
+still pending. It goes on sending on the plane until its acknowledgement lands,
+which no register shows, and leaves with the store after that. Of the stores
+that the port takes after the read, fewer than ``QUOTA`` per destination can
+therefore go on the disabled plane. With ``SWITCH_EN`` clear or every bit of the
+mask clear no destination moves, and the plane keeps taking the stores of every
+destination on it.
+
+What software can not know from the interface is when the stores sent on the
+plane have reached their receivers. No delivery is reported, and ``SWITCHES``
+counts the switches of every destination without their planes, so a rising
+count shows that destinations move but not that the plane is free of them. A
+drain that must be certain has to be established outside the interface, from
+what the tile knows of its own stores. The one certain case is a mesh reset,
+which empties every plane. The mask arrives before ``st_ready`` rises and no
+switch is pending after it. While the mask stays, with ``SWITCH_EN`` set and
+another plane enabled, no store of this stop goes on a disabled plane.
 
 3. Pipelines
 ============
@@ -298,6 +350,21 @@ quota. A queued marker holds back the stores of its plane until it has left. A
 credit pulse on ``pl<p>_tx_credit`` lands in a register on the free clock and
 counts for a decision in the next cycle.
 
+The plane-enable mask enters S3 from a register on the free clock that takes
+the mesh copy of ``CTRL`` every cycle, beside the credit compares, so a new mask
+is used from the second cycle after its snapshot lands. A disabled
+plane's channel-0 credits count as zero, and so does its reach. No disabled
+plane can then beat the current plane or meet its margin. When the current
+plane is disabled, every other plane meets its margin, so the store switches
+without the idle compare, but only an enabled plane with a credit can be best.
+If there is none, the store waits. With every bit of the mask clear the switch
+is blocked. A store on a disabled plane also waits while that plane's marker
+queue, which has two entries, is full, because the switch needs room for its
+marker and a queued marker holds back the stores of its plane. It switches in
+the first cycle that the queue has room. A store whose destination has a switch
+pending is sent on its current plane under the quota, whether that plane is
+enabled or not.
+
 An acknowledgement presented at a plane port in cycle a takes effect at the
 edge that ends cycle a+1. A decision in cycle a+1 still sees the switch
 pending, and the acknowledgement is applied before that decision's own update.
@@ -376,12 +443,24 @@ must be held for at least four cycles of its clock.
                          cycles and the clk side requests a fresh configuration
                          snapshot. ``st_ready`` rises once both are done. Flits that
                          arrive meanwhile wait in the plane buffers. The
-                         configuration registers keep their values.
+                         configuration registers keep their values. The mesh copy of
+                         ``PLANE_EN`` restarts at 1111 with the other copies, and the
+                         snapshot brings the register's value before ``st_ready``
+                         rises. Path table entries restart on their initial planes
+                         (destination mod 4), so a destination whose initial plane
+                         is disabled leaves it with its first store, and that
+                         store's marker goes on the disabled plane.
    ``hresetn`` alone     Restores the register defaults and clears the hclk side of
                          both handshakes. The clk side keeps its last snapshot and
                          traffic goes on, because it ignores the request toggle while
                          the synchronized reset level is low and realigns to the
                          toggle when the level rises. Status counters keep counting.
+                         ``CTRL`` reads 0xF1 again, but the mesh keeps its mask until
+                         the next snapshot, which any write of an RW register starts
+                         and which carries ``CTRL`` as it then reads. Software
+                         therefore writes ``CTRL`` before any other RW register,
+                         and reads ``STATUS.PLANE_MASK`` for the mask in use
+                         (*Mistelbach-NI Interface Specification*, section 6).
    both                  Both of the above. ``st_ready`` rises after the snapshot of
                          the register defaults arrives.
    ===================== =========================================================
