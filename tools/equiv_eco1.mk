@@ -1,0 +1,41 @@
+# ============================================================================
+# equiv_eco1.mk
+# eqcheck proofs of the plane mask change
+# ============================================================================
+
+# The final netlist of the change against the patched RTL and its synthesis
+.PHONY: eco1-equiv
+
+eco1-equiv: $(FLOW_DIR)/7_eco1.gds
+	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO1_FILES)" EQUIV_SYNTH=$(ECO1_SYNTH)/$(TOP).v \
+	    EQUIV_NETLIST=$(FLOW_DIR)/7_eco1.v EQUIV_DIR=build/equiv_eco1_$(REVISION)
+
+# The final netlist with every new register held at its value under
+# PLANE_EN 1111 against release 1.0's final netlist of the same revision,
+# register by register. Bits 7:4 of the read data now return the field and
+# are left out of both copies. The bad case flips one held bit of the
+# decision's copy, which the proof must find.
+ECO1_HELD_DIR   = build/equiv_eco1_held_$(REVISION)
+ECO1_BLANK      := $(foreach bit,4 5 6 7,--blank 'ahb_hrdata[$(bit)]')
+ECO1_HELD_FLIP  ?=
+
+.PHONY: eco1-held eco1-held-bad eco1-b
+
+eco1-held: $(FLOW_DIR)/7_eco1.gds
+	rm -rf $(ECO1_HELD_DIR)
+	mkdir -p $(ECO1_HELD_DIR)/in
+	$(PYTHON) scripts/strip_ports.py $(TOP) scan_out < $(FLOW_DIR)/6_final.v | $(PYTHON) scripts/eco1_held.py $(ECO1_BLANK) > $(ECO1_HELD_DIR)/in/release.v
+	$(PYTHON) scripts/strip_ports.py $(TOP) scan_out < $(FLOW_DIR)/7_eco1.v \
+	    | $(PYTHON) scripts/eco1_held.py --plan $(ECO1_PLAN) $(if $(ECO1_HELD_FLIP),--flip '$(ECO1_HELD_FLIP)') $(ECO1_BLANK) > $(ECO1_HELD_DIR)/in/eco1.v
+	$(call equiv_job,$(ECO1_HELD_DIR),'in/release.v','in/eco1.v',echo "mode: strict"; echo "registers: paired";)
+	@echo "equiv: $(FLOW_DIR)/7_eco1.v held at PLANE_EN 1111 against $(FLOW_DIR)/6_final.v"
+	$(call equiv_run,$(ECO1_HELD_DIR))
+
+eco1-held-bad: $(FLOW_DIR)/7_eco1.gds
+	! $(MAKE) --no-print-directory eco1-held ECO1_HELD_FLIP='u_tx_path.plane_enabled[2]$$_DFF_P_' ECO1_HELD_DIR=build/equiv_eco1_held_bad_$(REVISION)
+	grep -qx different build/equiv_eco1_held_bad_$(REVISION)/outcome
+
+# Revision B's final netlist of the change against revision A's, as for
+# release 1.0
+eco1-b: build/flow/A/7_eco1.gds build/flow/B/7_eco1.gds
+	$(MAKE) --no-print-directory equiv-b EQUIV_A_FINAL=build/flow/A/7_eco1.v EQUIV_B_FINAL=build/flow/B/7_eco1.v EQUIV_B_DIR=build/equiv_b_eco1
