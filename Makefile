@@ -194,6 +194,8 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/equiv.mk
+include eco/eco1.mk
+include tools/equiv_eco1.mk
 
 # ============================================================================
 # Continuous integration
