@@ -92,10 +92,17 @@ after the RTL freeze. It is listed with the same columns.
    === =================================================== ======== ================================================ =================================
 
 The plane-enable mask of release 1.1 changes the transmit decision and the
-configuration registers (specification, sections 2.1 and 3.4). Its review gave
-the five findings below, listed with the same columns. The bench runs
-``plane_mask`` and ``plane_reset`` are added by the testbench patch of the ECO,
-and findings 4 and 5 are covered by the ECO stage and its proofs.
+configuration registers (specification, sections 2.1 and 3.4). The review of
+the change gave findings 1 to 5 below. The release 1.1 text of the
+specification and the interface specification was then reviewed by working
+cases through it, which gave findings 6 and 7 and the low faults listed after
+the table. The bench runs ``plane_mask`` and ``plane_reset`` are added by the
+testbench patch of the ECO. Both pass in the sign-off command's bench check on
+the patched RTL, run in the sign-off configuration of revision A's change with
+only its lock, design and bench checks (design 14 of 14, bench 16 of 16), and
+all 12 bench runs pass in Verilator and in the four-state simulator. Findings 4
+and 5 rest on the ECO stage and its proofs. For their results, see the run
+record of the change.
 
 .. table:: Findings of the change review, release 1.1
 
@@ -112,7 +119,10 @@ and findings 4 and 5 are covered by the ECO stage and its proofs.
        register, such as ``MARGIN``, carries ``PLANE_EN``           the registers as they read. The case is stated,  ``hresetn`` alone, then a
        1111 to the mesh and puts a drained plane back in            software rewrites ``CTRL`` first, and            ``MARGIN`` write.
        use.                                                         ``STATUS.PLANE_MASK`` shows the mask in use
-                                                                    (interface specification, section 6).
+                                                                    (interface specification, section 6). That
+                                                                    rewrite still sends the other registers at
+                                                                    their defaults, which finding 6 keeps as a
+                                                                    weakness.
    3   ``rst_n`` alone puts a quarter of the destinations  medium   Such a destination leaves with its first store,  Bench run ``plane_reset``:
        back on each disabled plane, where they stay until           and that store's marker on the disabled plane is ``rst_n`` alone with a plane
        an idle gap and a margin let them switch.                    stated (specification, section 5.2).             disabled, and an access in the
@@ -127,4 +137,49 @@ and findings 4 and 5 are covered by the ECO stage and its proofs.
        break the proof of B against A.                                                                               revision A's. Bench run
                                                                                                                      ``plane_mask``, ``CTRL`` writes
                                                                                                                      with every branch gate closed.
+   6   After ``hresetn`` alone, the ``CTRL`` rewrite of    high     Documentation. Both documents state what the     Not covered. ``plane_reset``
+       finding 2 sends ``STOP_ID`` 0x00 and the defaults            first write after ``hresetn`` alone sends, that  keeps ``STOP_ID``, ``IDLE_GAP``
+       of ``IDLE_GAP`` and ``MARGIN`` to the mesh in                a stop carries no traffic across that recovery,  and ``MARGIN`` at their
+       traffic. A stop other than stop 0 then fails every           and that in traffic the recovery is a mesh reset defaults, so the case does not
+       channel-0 flit for it on the destination check,              (specification, section 5.2, interface           arise in it.
+       markers included, and sends its flits with source            specification, sections 6 and 7). The hardware
+       0. No order of writes avoids it.                             is not changed in this release, because the
+                                                                    behaviour is release 1.0's and the release is
+                                                                    an ECO in place on the released netlists,
+                                                                    limited to the mask. The case stays a weakness
+                                                                    of the design.
+   7   A ``STATUS`` read soon after a ``CTRL`` write can   medium   The drain sequence reads ``STATUS`` at least 48  Bench runs ``plane_mask`` and
+       show the mask from before the write. Where that              hclk cycles after the data phase of the ``CTRL`` ``plane_reset`` read ``STATUS``
+       mask equals the written one, the drain sequence              write, 16 for the snapshot and 32 for the status at least 48 hclk cycles after
+       confirms a write whose ``SWITCH_EN`` has not                 return, with no other RW write in between        each ``CTRL`` write and check
+       arrived.                                                     (interface specification, sections 6 and 7).     the mask. A read inside the 48
+                                                                                                                     cycles is not checked.
    === =================================================== ======== ================================================ =================================
+
+The review of the text also found the low faults below. Each is fixed in the
+text that the table names.
+
+.. table:: Low faults of the release 1.1 text
+
+   === ======================================================================= =====================================
+   No  Fault                                                                   Fixed in
+   === ======================================================================= =====================================
+   1   The drain rule relied on the mesh domain's ``SWITCH_EN``, which no      Specification, section 2.5
+       register shows.
+   2   The wait of a store on a disabled plane named only marker room, though  Specification, section 3.4
+       the best enabled plane can be busy with an acknowledgement or a queued
+       marker.
+   3   The text did not say that a decision in the first cycle after a         Interface specification, section 6,
+       snapshot lands can use the new ``SWITCH_EN`` with the old ``MARGIN``,   and specification, section 3.4
+       ``IDLE_GAP`` and ``PLANE_EN``.
+   4   The mesh reset row left out that a destination leaves a disabled        Specification, section 5.2
+       initial plane only with ``SWITCH_EN`` set and a plane enabled.
+   5   The cycle stamp's restart after a mesh reset was not stated, so it was  Specification, section 2.1
+       not said that no destination is idle in the first ``IDLE_GAP`` cycles.
+   6   The text did not say that ``STATUS`` keeps its values from before a     Interface specification, section 6
+       mesh reset until the first status return after it.
+   7   The new register bits did not say that they exist from release 1.1,     Interface specification, section 6
+       and the mesh reset case of a disabled initial plane was missing.
+   8   The overview said that a busy destination always stays on its plane.    Specification, section 1
+   9   This section did not say whether its bench runs had been run.           This section
+   === ======================================================================= =====================================

@@ -149,8 +149,9 @@ read-only register is ignored. During ``hresetn`` every transfer is ignored.
    Address  Register         Type  Reset     Fields
    ======== ================ ===== ========= ===================================================
    0x000    ``CTRL``         RW    0xF1      bit 0 ``SWITCH_EN``, flowlet switches allowed.
-                                             Bits 7:4 ``PLANE_EN``, bit p set lets switches
-                                             use plane p (specification 2.1)
+                                             From release 1.1, bits 7:4 ``PLANE_EN``, bit p
+                                             set lets switches use plane p (specification
+                                             2.1)
    0x004    ``STOP_ID``      RW    0x00      bits 7:0, this stop's number
    0x008    ``IDLE_GAP``     RW    0x0100    bits 15:0, idle cycles before a switch
    0x00C    ``MARGIN``       RW    0x4       bits 3:0, extra channel-0 credits for a switch
@@ -159,28 +160,42 @@ read-only register is ignored. During ``hresetn`` every transfer is ignored.
    0x018    ``SWITCHES``     RO    0         bits 15:0, flowlet switches taken, saturating
    0x01C    ``STATUS``       RO    0         bit 0 ``MESH_READY``, the mesh domain has its
                                              snapshot and ``st_ready`` may rise.
-                                             Bits 7:4 ``PLANE_MASK``, the ``PLANE_EN`` value
-                                             that the mesh domain uses
+                                             From release 1.1, bits 7:4 ``PLANE_MASK``, the
+                                             ``PLANE_EN`` value that the mesh domain uses
    ======== ================ ===== ========= ===================================================
+
+In release 1.0, bits 7:4 of ``CTRL`` and ``STATUS`` read 0 and ignore writes,
+and ``CTRL`` resets to 0x1.
 
 The RW registers, ``PLANE_EN`` included, reach the mesh domain as one snapshot
 under the toggle handshake, at most 16 hclk cycles after the write's data phase.
 A write made while a snapshot is on its way is taken by the next snapshot, and
-the mesh domain never sees a mixture of two writes. Every decision made from the
-second cycle after a snapshot arrives uses it. The counters, ``MESH_READY`` and
-``PLANE_MASK`` return by a second handshake that repeats continuously, and a
-read shows them as they were at most 32 hclk cycles earlier. The counters are
-cleared by ``rst_n`` and by nothing else. ``PLANE_MASK`` reads 0 after a
-configuration reset until the first status return, as ``MESH_READY`` does.
-After a mesh reset it may read 1111, the reset value of the mesh copy, until
-the snapshot has arrived.
+the mesh domain never sees a mixture of two writes. A snapshot lands at a clk
+edge. A transmit decision in the cycle after that edge uses the new
+``SWITCH_EN`` and ``STOP_ID``, but can still use the old ``MARGIN``,
+``IDLE_GAP`` and ``PLANE_EN`` (specification, section 3.4). Every later
+decision uses the whole snapshot, so a check of the decisions leaves that one
+cycle free.
+
+The counters, ``MESH_READY`` and ``PLANE_MASK`` return by a second handshake
+that repeats continuously, and a read shows them as they were at most 32 hclk
+cycles earlier. The counters are cleared by ``rst_n`` and by nothing else.
+``PLANE_MASK`` reads 0 after a configuration reset until the first status
+return, as ``MESH_READY`` does. During a mesh reset, and until the first status
+return after it, the read-only registers keep their values from before the
+reset, because their hclk copies are cleared only by ``hresetn``.
+``PLANE_MASK`` can therefore read the earlier mask, then 1111, the reset value
+of the mesh copy, and then the register's value once the snapshot has arrived.
 
 Software takes a plane out of use as follows:
 
 1. Write ``CTRL`` with ``SWITCH_EN`` set, the plane's bit of ``PLANE_EN`` clear
    and at least one other bit set.
-2. Read ``STATUS`` until ``PLANE_MASK`` shows the written mask. Every decision
-   from then on uses it.
+2. With no other RW write in between, read ``STATUS`` in a data phase at least
+   48 hclk cycles after the data phase of the ``CTRL`` write, which covers 16
+   cycles for the snapshot and 32 for the status return. ``PLANE_MASK`` then
+   shows the mask that the write sent, and every decision from then on uses it.
+   An earlier read can show the mask from before the write.
 3. Establish the drain of the plane as the specification's section 2.5
    describes. The interface does not report it, and markers and
    acknowledgements of this stop go on using the plane.
@@ -188,17 +203,30 @@ Software takes a plane out of use as follows:
 A plane is put back in use by setting its bit again. Destinations return to it
 only by ordinary switches.
 
-After a configuration reset alone, the mesh domain keeps its last snapshot, and
-the next write of any RW register sends all four as they then read. Software
-therefore proceeds as follows:
+After a mesh reset every destination starts on its initial plane, destination
+mod 4. With ``SWITCH_EN`` set and at least one plane enabled, a destination
+whose initial plane is disabled leaves it with its first store, and that
+store's marker goes out on the disabled plane's ``pl<p>_tx`` port
+(specification, section 5.2).
+
+After a configuration reset alone, the mesh domain keeps its last snapshot. The
+first write of any RW register then sends ``CTRL``, ``STOP_ID``, ``IDLE_GAP``
+and ``MARGIN`` as they read, which is their defaults except for the register
+written, and no order of writes avoids this. With ``STOP_ID`` at 0x00 a stop
+other than stop 0 writes the channel-0 flits sent to it as protocol errors and
+sends its own flits with source 0 (specification, section 5.2). A stop must
+therefore carry no traffic, sent or received, across this recovery. Where its
+traffic cannot be stopped, the recovery is a mesh reset, with the RW registers
+rewritten during it as the specification's section 5.2 describes. With the
+traffic stopped, software proceeds as follows:
 
 1. Read ``STATUS`` until ``MESH_READY`` is 1. ``PLANE_MASK`` then shows the mask
    in use.
 2. Write ``CTRL`` first, with the ``SWITCH_EN`` and ``PLANE_EN`` that the mesh
    domain is to use.
-3. Write the other RW registers that differ from their defaults. Until the
-   snapshot of the last of these writes arrives, the mesh domain uses the
-   defaults of the registers not yet written.
+3. Write the other RW registers that differ from their defaults. Traffic may
+   resume once the snapshot of the last write has arrived, at most 16 hclk
+   cycles after its data phase.
 
 7. Where requests meet
 ======================
@@ -233,6 +261,14 @@ therefore proceeds as follows:
                                                          already sent stays on its plane. A switch already taken
                                                          keeps its destination on the new plane until the
                                                          acknowledgement, even if that plane is now disabled
-   a write of another RW register after a configuration  the snapshot carries ``PLANE_EN`` as 1111 and may put a
-   reset, before ``CTRL`` is rewritten                   disabled plane back in use
+   a ``STATUS`` read within 48 hclk cycles of a ``CTRL`` ``PLANE_MASK`` may show the mask from before the write
+   write
+   the first RW write after a configuration reset alone  its snapshot carries ``SWITCH_EN``, ``PLANE_EN``,
+                                                         ``STOP_ID``, ``IDLE_GAP`` and ``MARGIN`` as they then
+                                                         read, the defaults of every register not yet
+                                                         rewritten. With ``STOP_ID`` at 0x00, a stop other than
+                                                         stop 0 fails the channel-0 flits for it on the
+                                                         destination check and sends its own flits with source
+                                                         0. ``PLANE_EN`` at 1111 may put a disabled plane back
+                                                         in use (specification, section 5.2)
    ===================================================== =========================================================

@@ -387,8 +387,9 @@ store that stays needs a credit on its plane. Every run of a sender under any
 mask, changed at any time, is therefore a run of the model, and the checks of
 ownership, data, order, region and acknowledgement hold for it without a change
 to the model. The mask adds waits in the decision stage, for a credit of an
-enabled plane and for marker room. The receiver and the link free both without
-the waiting store, so the mask adds no deadlock. The pipeline model covers the
+enabled plane, for marker room and for the output register of the best enabled
+plane (specification, section 3.4). The receiver and the link free all three
+without the waiting store, so the mask adds no deadlock. The pipeline model covers the
 receive slice, which the change leaves untouched. Neither model changes for
 release 1.1, and the results of section 4 stand.
 

@@ -8,11 +8,11 @@ Mistelbach-NI Network Interface Datasheet
 Mistelbach-NI is the network interface of one stop of a 144-stop mesh with four
 identical planes. It sends the tile's stores over the planes and sinks the
 stores that other stops send to this stop's scratchpad. A destination stays on
-one plane while it is busy. After an idle gap it may move to a less loaded
-plane. A flush marker then goes down the old plane, and the receiver holds the
-stores that arrive on the new plane until the marker tells it that the old plane
-is empty, so that every source's stores reach the scratchpad in the order they
-were sent.
+one plane while it is busy, unless software has disabled that plane (section
+2.1). After an idle gap it may move to a less loaded plane. A flush marker then
+goes down the old plane, and the receiver holds the stores that arrive on the
+new plane until the marker tells it that the old plane is empty, so that every
+source's stores reach the scratchpad in the order they were sent.
 
 The block is one level, ``mistelbach_ni``, built in ASAP7 at 1.5 GHz. Its size
 parameter is ``NUM_SLICES``, the number of receive slices (planned 4, accepted
@@ -54,6 +54,12 @@ joins the marker queue of the old plane, and the store leaves at once on the
 new plane. Idle times longer than 2\ :sup:`24` cycles wrap, which can only
 make a destination look busy and skip a switch.
 
+The cycle stamp is held at 0 during ``rst_n`` and counts up by one in every
+cycle after it, and every path table entry starts with stamp 0 (section 4).
+No destination therefore counts as idle in the first ``IDLE_GAP`` cycles after
+a mesh reset. A destination on a disabled plane switches in those cycles all
+the same, because its switch needs no idle gap.
+
 While a switch is pending, at most ``QUOTA`` stores are sent to that
 destination. The next store waits in the decision stage, holding back the
 store port, until the acknowledgement arrives. The acknowledgement clears the
@@ -73,8 +79,7 @@ of other stops. The switch rule above changes as follows:
 * A store whose current plane is disabled switches whatever its idle time and
   ``MARGIN``, provided that its destination has no switch pending. It leaves on
   the enabled plane with the most channel-0 credits in the cycle it goes (ties
-  to the lowest index), and it waits while no enabled plane has a credit or the
-  old plane's marker queue is full.
+  to the lowest index). Section 3.4 gives the cycle in which it leaves.
 * With every bit of the mask clear, no switch is taken.
 
 A destination with a switch pending stays on its plane until the
@@ -189,18 +194,22 @@ per-plane count of stores in flight, and no register shows a destination's
 plane or switch-pending bit. The interface therefore can not tell software that
 a disabled plane holds none of this stop's stores.
 
-What software can know is which stores may still go on the plane. Once a read
-of ``STATUS`` shows the plane clear in ``PLANE_MASK``, with ``SWITCH_EN`` set
-and another plane enabled, every decision uses the mask. A destination on the
-plane then leaves it with its next store, whose marker goes down the plane. A
-destination that sends nothing stays on the plane in its table entry but puts
-nothing on it. The exception is a destination whose switch onto the plane is
-still pending. It goes on sending on the plane until its acknowledgement lands,
-which no register shows, and leaves with the store after that. Of the stores
-that the port takes after the read, fewer than ``QUOTA`` per destination can
-therefore go on the disabled plane. With ``SWITCH_EN`` clear or every bit of the
-mask clear no destination moves, and the plane keeps taking the stores of every
-destination on it.
+What software can know is which stores may still go on the plane. No register
+shows the mesh domain's ``SWITCH_EN``, and after a configuration reset ``CTRL``
+can read 0xF1 while the mesh domain has switching disabled. The mask is
+therefore known to act only after a ``CTRL`` write with ``SWITCH_EN`` set, the
+plane's bit clear and another bit set, once a ``STATUS`` read made as step 2 of
+the drain sequence requires shows that mask (*Mistelbach-NI Interface
+Specification*, section 6). Every decision from that read on uses the mask. A
+destination on the plane then leaves it with its next store, whose marker goes
+down the plane. A destination that sends nothing stays on the plane in its
+table entry but puts nothing on it. The exception is a destination whose switch
+onto the plane is still pending. It goes on sending on the plane until its
+acknowledgement lands, which no register shows, and leaves with the store after
+that. Of the stores that the port takes after the read, fewer than ``QUOTA``
+per destination can therefore go on the disabled plane. With ``SWITCH_EN``
+clear or every bit of the mask clear no destination moves, and the plane keeps
+taking the stores of every destination on it.
 
 What software can not know from the interface is when the stores sent on the
 plane have reached their receivers. No delivery is reported, and ``SWITCHES``
@@ -351,19 +360,32 @@ credit pulse on ``pl<p>_tx_credit`` lands in a register on the free clock and
 counts for a decision in the next cycle.
 
 The plane-enable mask enters S3 from a register on the free clock that takes
-the mesh copy of ``CTRL`` every cycle, beside the credit compares, so a new mask
-is used from the second cycle after its snapshot lands. A disabled
-plane's channel-0 credits count as zero, and so does its reach. No disabled
-plane can then beat the current plane or meet its margin. When the current
-plane is disabled, every other plane meets its margin, so the store switches
-without the idle compare, but only an enabled plane with a credit can be best.
-If there is none, the store waits. With every bit of the mask clear the switch
-is blocked. A store on a disabled plane also waits while that plane's marker
-queue, which has two entries, is full, because the switch needs room for its
-marker and a queued marker holds back the stores of its plane. It switches in
-the first cycle that the queue has room. A store whose destination has a switch
-pending is sent on its current plane under the quota, whether that plane is
-enabled or not.
+the mesh copy of ``CTRL`` every cycle, beside the credit compares. The mask,
+the idle window and the reach of each link therefore follow a snapshot one
+cycle later than ``SWITCH_EN`` and ``STOP_ID``, which are used directly. A
+decision in the first cycle after a snapshot lands can use the new
+``SWITCH_EN`` with the old ``MARGIN``, ``IDLE_GAP`` and ``PLANE_EN``, and every
+later decision uses the whole snapshot (*Mistelbach-NI Interface
+Specification*, section 6).
+
+A disabled plane's channel-0 credits count as zero, and so does its reach. No
+disabled plane can then beat the current plane or meet its margin. When the
+current plane is disabled, every other plane meets its margin, so the store
+switches without the idle compare, but only an enabled plane with a credit can
+be best. With every bit of the mask clear the switch is blocked. A store whose
+current plane p is disabled, and whose destination has no switch pending,
+leaves in the first cycle in which all of the following hold:
+
+* p's marker queue, which has two entries, holds fewer than two markers,
+  because the switch needs room for its marker. A marker sent on
+  ``pl<p>_tx`` in cycle t frees its entry for cycle t+1.
+* An enabled plane has a channel-0 credit.
+* The best enabled plane sends no acknowledgement and has no queued marker.
+
+Until then the store waits in S3 and is decided again in every cycle. It never
+takes the second-best plane. A store whose destination has a switch pending is
+sent on its current plane under the quota, whether that plane is enabled or
+not.
 
 An acknowledgement presented at a plane port in cycle a takes effect at the
 edge that ends cycle a+1. A decision in cycle a+1 still sees the switch
@@ -447,23 +469,40 @@ must be held for at least four cycles of its clock.
                          ``PLANE_EN`` restarts at 1111 with the other copies, and the
                          snapshot brings the register's value before ``st_ready``
                          rises. Path table entries restart on their initial planes
-                         (destination mod 4), so a destination whose initial plane
-                         is disabled leaves it with its first store, and that
-                         store's marker goes on the disabled plane.
+                         (destination mod 4). With ``SWITCH_EN`` set and at least
+                         one plane enabled, a destination whose initial plane is
+                         disabled leaves it with its first store, and that store's
+                         marker goes on the disabled plane.
    ``hresetn`` alone     Restores the register defaults and clears the hclk side of
                          both handshakes. The clk side keeps its last snapshot and
                          traffic goes on, because it ignores the request toggle while
                          the synchronized reset level is low and realigns to the
                          toggle when the level rises. Status counters keep counting.
                          ``CTRL`` reads 0xF1 again, but the mesh keeps its mask until
-                         the next snapshot, which any write of an RW register starts
-                         and which carries ``CTRL`` as it then reads. Software
-                         therefore writes ``CTRL`` before any other RW register,
-                         and reads ``STATUS.PLANE_MASK`` for the mask in use
-                         (*Mistelbach-NI Interface Specification*, section 6).
+                         the next snapshot, which the first write of any RW
+                         register starts. The recovery is described below.
    both                  Both of the above. ``st_ready`` rises after the snapshot of
                          the register defaults arrives.
    ===================== =========================================================
+
+After ``hresetn`` alone, the first write of an RW register sends ``CTRL``,
+``STOP_ID``, ``IDLE_GAP`` and ``MARGIN`` to the mesh domain as they then read,
+so every register but the one written goes with its default. The first write
+always goes out in a snapshot of its own, so no order of writes avoids this.
+With ``STOP_ID`` at 0x00, a stop other than stop 0 takes the channel-0 flits
+sent to it, markers included, as stores that fail the destination check and
+writes them with ``sp<k>_error`` set (section 2.4). Its own stores, markers and
+acknowledgements go out with source 0. If ``CTRL`` is not the first write,
+``PLANE_EN`` at 1111 can also put a disabled plane back in use. A stop must
+therefore carry no traffic across this recovery. The tile's own stores and the
+stores sent to it are stopped while software rewrites ``CTRL`` first and then
+the other RW registers (*Mistelbach-NI Interface Specification*, section 6).
+Where the traffic cannot be stopped, the safe recovery is a mesh reset, with
+the RW registers rewritten while ``rst_n`` is held low and the data phase of
+the last write at least 16 hclk cycles before ``rst_n`` rises. The snapshot
+that the reset asks for then carries all of them, and the mesh domain takes no
+store and matches no entry before it arrives. Release 1.0 behaves the same way,
+and release 1.1 does not change it.
 
 No port accepts a transfer while the logic behind it is in reset. A transfer in
 the first cycle after a reset ends is accepted: a flit on a plane link, a
