@@ -3,12 +3,26 @@
 # eqcheck proofs of the plane mask change
 # ============================================================================
 
-# The final netlist of the change against the patched RTL and its synthesis
+# The final netlist of the change against the patched RTL, with registers
+# free, as the synthesized netlist is proved against the RTL. The released
+# clock gates keep release 1.0's names, which a new synthesis does not give
+# them, so a proof register by register against the patched synthesis
+# cannot pair them.
+ECO1_EQUIV_DIR = build/equiv_eco1_$(REVISION)
+
 .PHONY: eco1-equiv
 
-eco1-equiv: $(FLOW_DIR)/7_eco1.gds
-	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO1_FILES)" EQUIV_SYNTH=$(ECO1_SYNTH)/$(TOP).v \
-	    EQUIV_NETLIST=$(FLOW_DIR)/7_eco1.v EQUIV_DIR=build/equiv_eco1_$(REVISION)
+eco1-equiv: $(FLOW_DIR)/7_eco1.gds $(ECO1_SRC)/applied
+	rm -rf $(ECO1_EQUIV_DIR)
+	mkdir -p $(ECO1_EQUIV_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(ECO1_EQUIV_DIR)/in/findings.txt -o $(ECO1_EQUIV_DIR)/in/ref.v $(ECO1_FILES) > $(ECO1_EQUIV_DIR)/ref.log 2>&1 \
+	    || (tail -5 $(ECO1_EQUIV_DIR)/ref.log; exit 1)
+	$(PYTHON) scripts/strip_ports.py $(TOP) scan_out < $(FLOW_DIR)/7_eco1.v > $(ECO1_EQUIV_DIR)/in/eco1.v
+	$(call equiv_job,$(ECO1_EQUIV_DIR),['in/ref.v'$(equiv_comma) 'in/ref.v.boxes'],['in/eco1.v'$(equiv_comma) 'in/ref.v.boxes'], \
+	    echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true";)
+	@echo "equiv: $(FLOW_DIR)/7_eco1.v against the patched RTL"
+	$(call equiv_run,$(ECO1_EQUIV_DIR))
 
 # The final netlist with every new register held at its value under
 # PLANE_EN 1111 against release 1.0's final netlist of the same revision,
