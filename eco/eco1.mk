@@ -69,3 +69,26 @@ $(FLOW_DIR)/7_eco1.gds: $(FLOW_DIR)/eco1.sha256 $(ECO1_PLAN) $(FLOW_DIR)/6_final
 	@cat $(FLOW_DIR)/7_eco1.txt
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_path=$(FLOW_DIR)/7_eco1.def -rd out=$@ -rd platform=$(PLATFORM_DIR)
 
+
+# ============================================================================
+# Cells of the changed logic
+# ============================================================================
+
+# The changed modules, each synthesized alone at release 1.0 and with the
+# patch; the difference bounds the cells that the change may add
+ECO1_COUNT_DIR := $(ECO1_DIR)/count
+ECO1_COMMON    := rtl/mni_pkg.sv rtl/mni_clock_gate.sv rtl/mni_sync.sv rtl/mni_sram_128x64.sv
+
+.PHONY: eco1-count
+
+eco1-count: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_COUNT_DIR)
+	@for module in cfg_ahb tx_path; do \
+	    for side in release patched; do \
+	        source=$$( [ $$side = release ] && echo . || echo $(ECO1_SRC) ); \
+	        mkdir -p $(ECO1_COUNT_DIR)/$$side.$$module; \
+	        $(SYNTHESIZE) $(ECO1_COUNT_DIR)/$$side.$$module $$module constraints/func.sdc $(addprefix $$source/,$(ECO1_COMMON)) $$source/rtl/$$module.sv \
+	            > $(ECO1_COUNT_DIR)/$$side.$$module/synth.log 2>&1 || exit 1; \
+	        $(PYTHON) scripts/cell_counts.py $(ECO1_COUNT_DIR)/$$side.$$module/$$module.v | awk -v s=$$side -v m=$$module '$$1 == "total" { print s, m, $$2 }'; \
+	    done; \
+	done | tee $(ECO1_COUNT_DIR)/counts.txt | awk '{ cells[$$1] += $$3 } END { printf "eco1 count: changed logic %d cells with the patch, %d without, %d more\n", cells["patched"], cells["release"], cells["patched"] - cells["release"] }'

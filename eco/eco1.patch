@@ -158,7 +158,7 @@ diff -ruN a/rtl/tx_path.sv b/rtl/tx_path.sv
    logic [NUM_PLANES-1:0][NUM_PLANES-1:0] credits_above;
    logic [NUM_PLANES-1:0][NUM_PLANES-1:0] margin_met;
    logic [NUM_PLANES-1:0][NUM_PLANES-1:0] best_other;
-@@ -436,11 +442,29 @@
+@@ -436,11 +442,30 @@
    // the margin, and at least one credit, above the current plane, which each
    // link gives as its reach. Such a plane beats the current one, so the best
    // plane meets the margin too, and the check does not wait for it.
@@ -168,6 +168,7 @@ diff -ruN a/rtl/tx_path.sv b/rtl/tx_path.sv
 +  // It changes only with a snapshot, so the cycle it lags does not matter.
 +  always_ff @(posedge clk) begin
 +    plane_enabled <= cfg_plane_en;
++    plane_any     <= (cfg_plane_en != '0);
 +  end
 +
 +  // A plane outside the mask counts as having no credits, so it is never
@@ -190,7 +191,7 @@ diff -ruN a/rtl/tx_path.sv b/rtl/tx_path.sv
        end
      end
  
-@@ -469,10 +493,15 @@
+@@ -469,10 +494,14 @@
      end
    end
  
@@ -201,7 +202,6 @@ diff -ruN a/rtl/tx_path.sv b/rtl/tx_path.sv
 +  // With every plane masked no switch is taken. A store on a disabled plane
 +  // switches whatever its idle time. Without marker room it waits, because
 +  // a full marker queue also holds back the stores of its plane.
-+  assign plane_any      = (plane_enabled != '0);
 +  assign switch_allowed = switch_ok & marker_room & {NUM_PLANES{cfg_switch_en && plane_any && !s3_pending}};
 +
 +  assign current_plane    = s3_entry.plane;

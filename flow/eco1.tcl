@@ -499,9 +499,24 @@ while {($setup_routed < $eco1_setup_floor || $hold_routed < $eco1_hold_floor) &&
         $net setDoNotTouch 0
     }
 
+    # Repair legalizes around the cells it adds and may shift released
+    # neighbours by a few sites; they go back to their places, and the
+    # legalizing below moves the new cells instead
+    set returned 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] master x y
+        if {[list $x $y] ne [$inst getLocation]} {
+            $inst setLocation $x $y
+            incr returned
+        }
+    }
+    puts $report "repair  round $round, $returned released cells put back"
+
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before_repair [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -546,6 +561,20 @@ while {($setup_routed < $eco1_setup_floor || $hold_routed < $eco1_hold_floor) &&
     set setup_routed [worst max]
     set hold_routed  [worst min]
     puts $report [format "round   setup %8.1f  hold %8.1f" $setup_routed $hold_routed]
+}
+
+# No released cell may have moved or changed its size
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr moved
+        puts $report "moved   $name"
+    }
+}
+if {$moved > 0} {
+    fail "$moved released cells moved or changed size in the repair rounds"
 }
 
 # ============================================================================

@@ -331,6 +331,7 @@ def main():
 
     mesh_copy = [new_register(f'u_cfg.cfg_plane_en[{p}]') for p in range(PLANES)]
     plane_en = [new_register(f'u_tx_path.plane_enabled[{p}]') for p in range(PLANES)]
+    plane_any = new_register('u_tx_path.plane_any$')
     reg_plane_en = [new_register(f'u_cfg.reg_plane_en[{p}]') for p in range(PLANES)]
     config_hold = [new_register(f'u_cfg.config_hold[{29 + p}]') for p in range(PLANES)]
     status_hold = [new_register(f'u_cfg.status_hold[{49 + p}]') for p in range(PLANES)]
@@ -492,21 +493,23 @@ def main():
     # Decision: no switch with every bit clear, none needed on a disabled plane
     # ------------------------------------------------------------------------
 
-    none_enabled = cell('eco1_plane_none', 'AND4x1_ASAP7_75t_SL',
-                        {'A': qn(plane_en[0]), 'B': qn(plane_en[1]), 'C': qn(plane_en[2]), 'D': qn(plane_en[3])},
-                        [netlist.find('u_cfg.cfg_switch_en$')])
+    # Some plane enabled, registered beside the mask, gates the switch enable
     switch_en = netlist.find('u_cfg.cfg_switch_en$')
-    switch_off = cell('eco1_switch_off', 'OR2x2_ASAP7_75t_SL', {'A': qn(switch_en), 'B': none_enabled}, [switch_en])
-    for name, pin in netlist.loads[netlist.cells[switch_en][1]['QN']]:
-        if netlist.is_register(name) or netlist.cells[name][0].startswith('HB'):
-            continue
+    switch_loads = [(name, pin) for name, pin in netlist.loads[netlist.cells[switch_en][1]['QN']]
+                    if not (netlist.is_register(name) or netlist.cells[name][0].startswith('HB'))]
+    switch_off = cell('eco1_switch_off', 'OR2x2_ASAP7_75t_SL', {'A': qn(switch_en), 'B': qn(plane_any)},
+                      sorted(name for name, _ in switch_loads))
+    registers[plane_any]['near'] = sorted(name for name, _ in switch_loads)
+    for name, pin in switch_loads:
         if not stable(name):
             raise SystemExit(f'eco1_plan: the switch enable load {name}/{pin} is not in both revisions')
         rewires.append({'pin': f'{name}/{pin}', 'net': switch_off})
 
     plane_bits = [netlist.find(f'u_tx_path.s3_entry[{bit}]$') for bit in (0, 1)]
-    low_true = true_output(plane_bits[0], 'current_plane_0')
-    high_true = true_output(plane_bits[1], 'current_plane_1')
+    # The current plane's true bits come from inverters of their own, so
+    # that the released cells that read them keep their loads
+    low_true = cell('eco1_current_plane_0', 'INVx2_ASAP7_75t_SL', {'A': qn(plane_bits[0])}, [plane_bits[0]])
+    high_true = cell('eco1_current_plane_1', 'INVx2_ASAP7_75t_SL', {'A': qn(plane_bits[1])}, [plane_bits[1]])
     low_pair = cell('eco1_disabled_low', 'AO22x1_ASAP7_75t_SL',
                     {'A1': low_true, 'A2': qn(plane_en[1]), 'B1': qn(plane_bits[0]), 'B2': qn(plane_en[0])}, [plane_bits[0]])
     high_pair = cell('eco1_disabled_high', 'AO22x1_ASAP7_75t_SL',
@@ -514,10 +517,13 @@ def main():
     current_enabled = cell('eco1_current_enabled', 'AOI22x1_ASAP7_75t_SL',
                            {'A1': high_true, 'A2': high_pair, 'B1': qn(plane_bits[1]), 'B2': low_pair}, [plane_bits[1]])
     gap_zero = netlist.find('u_tx_path.gap_zero$')
-    not_idle = cell('eco1_not_idle', 'AND2x2_ASAP7_75t_SL', {'A': qn(gap_zero), 'B': current_enabled}, [gap_zero])
-    for name, pin in netlist.loads[netlist.cells[gap_zero][1]['QN']]:
-        if netlist.is_register(name) or netlist.cells[name][0].startswith('HB'):
-            continue
+    idle_loads = [(name, pin) for name, pin in netlist.loads[netlist.cells[gap_zero][1]['QN']]
+                  if not (netlist.is_register(name) or netlist.cells[name][0].startswith('HB'))]
+    not_idle = cell('eco1_not_idle', 'AND2x2_ASAP7_75t_SL', {'A': qn(gap_zero), 'B': current_enabled},
+                    sorted(name for name, _ in idle_loads))
+    for entry in cells[-4:-1]:
+        entry['near'] = sorted(name for name, _ in idle_loads)
+    for name, pin in idle_loads:
         if not stable(name):
             raise SystemExit(f'eco1_plan: the idle load {name}/{pin} is not in both revisions')
         rewires.append({'pin': f'{name}/{pin}', 'net': not_idle})
@@ -571,6 +577,10 @@ def main():
         registers[status_hold[plane]]['D'] = copy_true
         registers[plane_en[plane]]['D'] = copy_true
         registers[plane_en[plane]]['near'] = sorted(comparators[plane])
+    registers[plane_any]['D'] = cell('eco1_plane_any_next', 'OR4x1_ASAP7_75t_SL',
+                                     {'A': {'new': 'eco1_status_plane_0'}, 'B': {'new': 'eco1_status_plane_1'},
+                                      'C': {'new': 'eco1_status_plane_2'}, 'D': {'new': 'eco1_status_plane_3'}},
+                                     [switch_en])
 
     # STATUS.PLANE_MASK, cleared by hresetn and loaded on the status capture
     # as the ready bit is
@@ -622,7 +632,7 @@ def main():
 
     scan = []
     for group, after in ((reg_plane_en + config_hold + plane_mask, reg_switch_en), (mesh_copy + status_hold, switch_en),
-                         (plane_en, gap_zero)):
+                         (plane_en + [plane_any], gap_zero)):
         scan.append({'after': after, 'registers': group})
 
     for note in notes:

@@ -22,6 +22,7 @@ HELD = {
     'u_cfg.config_hold': 1,
     'u_cfg.status_hold': 1,
     'u_tx_path.plane_enabled': 1,
+    'u_tx_path.plane_any': 1,
     'u_cfg.reg_plane_mask': 0,
 }
 

@@ -34,20 +34,26 @@ start  = "build/flow/$layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_cfg.cfg_plane_en*", "u_cfg.reg_plane_en*", "u_cfg.config_hold[29]*", "u_cfg.config_hold[30]*",
           "u_cfg.config_hold[31]*", "u_cfg.config_hold[32]*", "u_cfg.status_hold[49]*", "u_cfg.status_hold[50]*",
-          "u_cfg.status_hold[51]*", "u_cfg.status_hold[52]*", "u_cfg.reg_plane_mask*", "u_tx_path.plane_enabled*",
-          "FILLER_*"]
-reason = "the plane mask change adds 24 registers on the clock of their snapshot or field, replaces the reach multiplexers by masked ones, and takes fill out where new cells go"
+          "u_cfg.status_hold[51]*", "u_cfg.status_hold[52]*", "u_cfg.reg_plane_mask*", "u_tx_path.plane_enabled*", "u_tx_path.plane_any*",
+          "FILLER_*",
+          "_105972_", "_105973_", "remap30281", "remap45303", "remap30282", "remap44787", "remap29627", "remap30305",
+          "_105986_", "remap44788", "_126023_", "_126022_", "_126025_", "_125899_", "remap44798", "_126004_",
+          "_126003_", "remap45319", "remap48227", "_126006_", "_126008_", "remap30343", "_125916_", "_125913_",
+          "remap44799", "remap44826", "_125914_", "remap44819", "remap22718", "remap44807", "remap45281",
+          "remap29644"]
+reason = "the plane mask change adds 25 registers on the clock of their snapshot or field, replaces the reach multiplexers by masked ones, and takes fill out where new cells go"
 
 # No released cell moves, and the change adds at most twice the cells that
-# synthesis gives the changed modules (cfg_ahb and tx_path: 253 cells more
-# than release 1.0's synthesis, build/eco1/synth/cell_counts.txt)
+# synthesis gives the changed logic: cfg_ahb and tx_path, each synthesized
+# alone, take 121 cells more with the patch than at release 1.0
+# (make eco1-count)
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 506
+max    = 242
 
 # ============================================================================
 # Modes
