@@ -15,7 +15,7 @@ ECO1_LAYOUT := $(FLOW_DIR)
 ECO1_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ECO1_FILES  := $(addprefix $(ECO1_SRC)/,$(ECO1_RTL))
 
-.PHONY: eco1-source eco1-synth eco1-plan eco1
+.PHONY: eco1-source eco1-synth eco1-plan eco1 eco1-function
 
 # ============================================================================
 # Patched sources and their synthesis
@@ -46,6 +46,11 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_DIR)/synth.sha256 $(ECO1_SRC)/applied
 	$(SYNTHESIZE) $(ECO1_SYNTH) $(TOP) constraints/func.sdc $(ECO1_FILES) > $(ECO1_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH)/synth.log; exit 1)
 	$(PYTHON) scripts/cell_counts.py $@ > $(ECO1_SYNTH)/cell_counts.txt
 	@tail -1 $(ECO1_SYNTH)/cell_counts.txt
+
+# Function checks of the sign-off command on the patched RTL and testbench:
+# the lock, the design and the bench with its 12 runs
+eco1-function: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_function
 
 # ============================================================================
 # Netlist change and the layout of each revision

@@ -620,10 +620,22 @@ def main():
         registers[plane_mask[plane]]['D'] = cell(
             f'eco1_plane_mask_next_{plane}', 'AO22x1_ASAP7_75t_R',
             {'A1': keep_status, 'A2': mask_true, 'B1': load_status, 'B2': held_true}, [mesh_ready])
+        # The read term joins the net in front of the port's last cell. Where
+        # that cell inverts, the joined net carries the complement, and the
+        # term clears it instead of setting it.
         port = f'ahb_hrdata[{4 + plane}]'
-        cell(f'eco1_read_{4 + plane}', 'AO221x1_ASAP7_75t_R',
-             {'A1': read_ctrl, 'A2': enable_true[plane], 'B1': read_status, 'B2': mask_true, 'C': {'port_input': port}},
-             [mesh_ready])
+        kinds = {nl.cells[nl.driver[port][0]][0][:3] for nl in (netlist, other)}
+        if kinds == {'BUF'}:
+            cell(f'eco1_read_{4 + plane}', 'AO221x1_ASAP7_75t_R',
+                 {'A1': read_ctrl, 'A2': enable_true[plane], 'B1': read_status, 'B2': mask_true,
+                  'C': {'port_input': port}}, [mesh_ready])
+        elif kinds == {'INV'}:
+            earlier = cell(f'eco1_read_earlier_{4 + plane}', 'INVx1_ASAP7_75t_R', {'A': {'port_input': port}}, [mesh_ready])
+            cell(f'eco1_read_{4 + plane}', 'AOI221x1_ASAP7_75t_R',
+                 {'A1': read_ctrl, 'A2': enable_true[plane], 'B1': read_status, 'B2': mask_true, 'C': earlier},
+                 [mesh_ready])
+        else:
+            raise SystemExit(f'eco1_plan: {port} is driven by {sorted(kinds)} in the two revisions')
         rewires.append({'port_input': port, 'net': {'new': f'eco1_read_{4 + plane}'}})
 
     # ------------------------------------------------------------------------

@@ -28,20 +28,19 @@ gds   = "build/flow/$layout/7_eco1.gds"
 
 # The change is made on the released final layout. The new registers are
 # clock tree sinks, the replaced reach multiplexers and their inverters are
-# the cells removed, and fill and decap cells give way to the new cells.
+# the cells removed.
 [frozen]
 start  = "build/flow/$layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_cfg.cfg_plane_en*", "u_cfg.reg_plane_en*", "u_cfg.config_hold[29]*", "u_cfg.config_hold[30]*",
           "u_cfg.config_hold[31]*", "u_cfg.config_hold[32]*", "u_cfg.status_hold[49]*", "u_cfg.status_hold[50]*",
           "u_cfg.status_hold[51]*", "u_cfg.status_hold[52]*", "u_cfg.reg_plane_mask*", "u_tx_path.plane_enabled*", "u_tx_path.plane_any*",
-          "FILLER_*",
           "_105972_", "_105973_", "remap30281", "remap45303", "remap30282", "remap44787", "remap29627", "remap30305",
           "_105986_", "remap44788", "_126023_", "_126022_", "_126025_", "_125899_", "remap44798", "_126004_",
           "_126003_", "remap45319", "remap48227", "_126006_", "_126008_", "remap30343", "_125916_", "_125913_",
           "remap44799", "remap44826", "_125914_", "remap44819", "remap22718", "remap44807", "remap45281",
           "remap29644"]
-reason = "the plane mask change adds 25 registers on the clock of their snapshot or field, replaces the reach multiplexers by masked ones, and takes fill out where new cells go"
+reason = "the plane mask change adds 25 registers on the clock of their snapshot or field, replaces the reach multiplexers by masked ones"
 
 # No released cell moves, and the change adds at most twice the cells that
 # synthesis gives the changed logic: cfg_ahb and tx_path, each synthesized
