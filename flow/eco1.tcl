@@ -353,15 +353,25 @@ foreach inst [$block getInsts] {
     dict set followers [$source getName] $inst
 }
 
-# The new registers go between a released register and its follower; the
-# follower keeps the link's cells and shifts from the last new register
+# The new registers go right behind a released register; the link to its
+# follower, with the hold cells that the release gave it, then starts at the
+# last new register, which shares the released register's kind of clock
 foreach group [dict get $plan scan] {
     set after [must_inst [dict get $group after]]
     if {![dict exists $followers [$after getName]]} {
         fail "[$after getName] has no follower in its chain"
     }
     set follower [dict get $followers [$after getName]]
-    set link [[$follower findITerm SI] getNet]
+    set start [$follower findITerm SI]
+    while 1 {
+        set driver [[driver_of [$start getNet]] getInst]
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set start [$driver findITerm A]
+    }
+    set link [[$after findITerm QN] getNet]
+    if {[$start getNet] ne $link} {
+        fail "the link from [$after getName] to [$follower getName] does not start at its output"
+    }
     set enable [[$after findITerm SE] getNet]
     foreach name [dict get $group registers] {
         set inst [dict get $new_insts $name]
@@ -369,7 +379,7 @@ foreach group [dict get $plan scan] {
         connect [$inst findITerm SE] $enable
         set link [[$inst findITerm QN] getNet]
     }
-    connect [$follower findITerm SI] $link
+    connect $start $link
     puts $report "scan    [llength [dict get $group registers]] registers after [$after getName], before [$follower getName]"
 }
 

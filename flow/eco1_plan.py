@@ -643,7 +643,7 @@ def main():
     # ------------------------------------------------------------------------
 
     scan = []
-    for group, after in ((reg_plane_en + config_hold + plane_mask, reg_switch_en), (mesh_copy + status_hold, switch_en),
+    for group, after in ((reg_plane_en + config_hold + plane_mask, reg_switch_en), (status_hold + mesh_copy, switch_en),
                          (plane_en + [plane_any], gap_zero)):
         scan.append({'after': after, 'registers': group})
 

@@ -27,6 +27,14 @@ figures within 2% of the runs' rows in runs/signoff.csv, and each printed
 the figures of the table below, which come from runs A17 and B11
 (runs/release.rst).
 
+**Release 1.1**, which adds a plane-enable mask for flowlet switches
+(`CTRL.PLANE_EN`, `STATUS.PLANE_MASK`), is in progress and not signed off. It
+is made as ECO 1 on the released layouts of both revisions: `make eco1` and
+`make eco1 REVISION=B` build it from committed files on top of `make final`,
+which still builds release 1.0. The figures measured so far on its layouts
+(commit `dfd7aed`) stand in runs/eco1.rst; no whole sign-off run has been
+made on them yet.
+
 Run A17 is built by `make final` from commit `8a29d83`; the whole run
 `signoff run signoff/mistelbach_ni.toml -j 6 --record` on it printed
 SIGNOFF PASS (6 h 9 min). Run B11 is built by `make final REVISION=B` from
@@ -90,10 +98,24 @@ runs of both revisions, the hand-off views of both revisions
 (`make views`), revision B's equivalence proof against revision A and the
 pin comparison of the two released abstracts: release 1.0.
 
+Open for release 1.1: the whole sign-off runs of both layouts of ECO 1, the
+project's own checks and the hand-off views on those layouts (the targets
+still read release 1.0's `6_final` files), and the pin comparison of their
+abstracts. Closed for release 1.1: the specification and interface text with
+a review of its cases, the RTL and testbench patch (12 bench runs pass in the
+sign-off command's bench check, coverage and mutants on the patched RTL), the
+ECO stage of both revisions and the checks and proofs that runs/eco1.rst
+lists with their results.
+
 Open, as weaknesses with their figures: revision B's port registers,
 31.3 ps from the mean clock arrival at FF, 2.0 ps inside the bound of
 33.3 ps; the hold cells, 12% of revision A's cells, two thirds of them on
-scan links. A whole sign-off run took 5 h 42 min to 6 h 9 min on the first
+scan links; revision B's 28 scan outputs without a port buffer, whose load
+reaches functional paths (doc/integration.rst, section 8); after a
+configuration reset alone, the first RW write sends every configuration
+register's default, `STOP_ID` among them, to the mesh, so a stop must carry
+no traffic across that recovery (release 1.0 behaviour, stated in the
+specification, section 5.2). A whole sign-off run took 5 h 42 min to 6 h 9 min on the first
 machine and 2 h 51 min on its replacement, most of it in the timing audit,
 which traces each of 3,355 inputs alone before and after the exceptions.
 signoff/pending is empty: no check of the sign-off command fails on either revision.
@@ -119,7 +141,11 @@ flow at full size to the final database, the floorplan and flow checks, the
 early sign-off check, the equivalence proof of the final netlist and the bad
 cases of the project's own checks, then revision B's layout from revision
 A's final netlist, B's proof against A register by register and that
-proof's bad case, and ends with a count of passed and failed steps. `make signoff` (outside CI) runs the whole sign-off and, 90
+proof's bad case, and ends with a count of passed and failed steps. Its
+second step runs the lock, design and bench checks of the release 1.1 change
+on the patched RTL (`make eco1-function`). The layout of the change, its
+proofs (`make eco1-equiv`, `eco1-held`, `eco1-held-bad`, `eco1-b`) and its
+sign-off do not fit CI's 30 minutes and run outside it. `make signoff` (outside CI) runs the whole sign-off and, 90
 minutes in, beside its timing audit, the project's own checks, and `make model` runs the protocol models (Debian
 package rumur).
 
@@ -158,6 +184,7 @@ use.
 | rtl/ | SystemVerilog RTL, one module per file |
 | macros/ | behavioural model of the register file |
 | tb/ | testbench and reference model |
+| eco/ | release 1.1 change: RTL and testbench patch, its design file and make targets |
 | model/ | Murphi models of the protocol and the receive pipeline |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | layout stages and settings |
