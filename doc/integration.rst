@@ -332,3 +332,21 @@ top sees the following changes.
   A's, register by register. The clock insertion delay and the
   timing models are its own, written from run B11, whose whole sign-off run
   passed with setup at +3.6 ps at SS and hold at +9.1 ps at FF.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the plane-enable mask (``CTRL.PLANE_EN``, bits 7:4, and
+``STATUS.PLANE_MASK``, bits 7:4, *Mistelbach-NI Interface Specification*,
+section 6). It is made as an ECO on the released layouts, so the outline, the
+pins, their order and the clock tree's released cells stay as they are, and
+the sign-off command's frozen check found them unchanged on both revisions
+(runs A18 and B12). Software that drives the configuration fabric writes
+``CTRL`` with the mask it wants, 0xF1 for every plane.
+
+The timing models, clock insertion delays and parasitics of release 1.1 have
+not been written yet, so the figures of sections 4, 7 and 8 are release 1.0's.
+The change adds 25 registers, all behind clock gates or ports that already
+had registers, and the sign-off command's slack check of revision A's change
+read setup +12.6 ps and hold +5.2 ps, against +18.5 ps and +9.0 ps at release
+1.0.

@@ -99,6 +99,8 @@ B11    b9_closure            placement   +3.0    0.0       --      --         --
 B11    b9_closure            tree        -28.1   -249.8    +4.0    --         --     --
 B11    b9_closure            routed      +5.9    0.0       -0.6    --         0      --
 B11    b9_closure            ECO         +5.8    0.0       +9.5    --         0      24,375
+A18    eco1                  ECO 1       +6.2    0.0       +9.4    --         0      --
+B12    eco1                  ECO 1       +5.6    0.0       +9.5    --         0      --
 =====  ====================  ==========  ======  ========  ======  =========  =====  ========
 
 The record release lists the clean rebuilds of both revisions from a fresh

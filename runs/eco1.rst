@@ -82,8 +82,8 @@ hold repair to 15 ps.
 3. Results
 ==========
 
-The flow's figures of the last layouts (the commit that adds this record) are
-given in the following table.
+The flow's figures of the last layouts, runs A18 and B12 of the run table
+(commit ``2e8d530``), are given in the following table.
 
 .. table:: Flow figures before and after the change
 
@@ -112,14 +112,79 @@ and the function checks in section 5.
 4. Sign-off checks run
 ======================
 
-SIGNOFF_QUICK
+The sign-off command ran the checks of the following table alone on the
+layouts of commit ``2e8d530``, with the configurations of the change
+(``signoff run CONFIG --only CHECKS -j 4``). No whole sign-off run has been
+made on them yet.
+
+.. table:: Sign-off checks run alone on the layouts of the change
+
+   ==================  ===========================================  ===========================================
+   Check               Revision A                                   Revision B
+   ==================  ===========================================  ===========================================
+   slack               PASS, 36 of 36: setup +12.6 ps, hold +5.2    PASS, 36 of 36: setup +2.9 ps, hold +6.7
+                       ps (release 1.0: +18.5, +9.0)                ps (release 1.0: +3.6, +9.1)
+   frozen              PASS, 7 of 7: no released cell moved or      PASS, 7 of 7
+                       removed but the 32 listed, ports, pins,
+                       pin order, outline and clock tree kept
+   ==================  ===========================================  ===========================================
+
+On the layouts before the last fix (commit ``dfd7aed``) the checks
+placement and electrical also passed on both revisions (4 of 4 and 13 of
+13), and slack failed on revision A only, by the hold of -4.3 ps that
+section 2 describes. The goals of the configurations were not judged,
+since a run of some checks alone has no bench figures.
 
 5. Function and proofs
 ======================
 
-PROOFS
+The following table gives the function checks and the proofs that ran.
+
+.. table:: Function checks and proofs of the change
+
+   =========================================  ===========================================================
+   Check                                      Result
+   =========================================  ===========================================================
+   Bench, lock and design, revision A's       PASS: lock, design 14 of 14, bench 16 of 16; the 12 runs
+   configuration of the change                in Verilator; figures as release 1.0 (384 and 96 GB/s,
+                                              latencies 4 and 6 cycles)
+   Coverage and mutants, same                 PASS: coverage 3 of 3 (lines 100%, branches 99.7%),
+                                              mutants 2 of 2 (30 of 30, 20 of 20)
+   ``make eco1-held``, revision A             EQUIVALENT, strict, register by register: the final
+                                              netlist with the mask held at 1111 equals release 1.0's,
+                                              but for ``ahb_hrdata[7:4]``
+   ``make eco1-held-bad``, revision A         different, as it must be: one bit of the decision's copy
+                                              of the mask tied low
+   ``make eco1-b``                            EQUIVALENT: revision B's final netlist of the change
+                                              equals A's, 43,086 registers paired by name
+   ``make eco1-equiv``, revision A            Undecided: the proof against the patched RTL with
+                                              registers free used up its 1,500 s budget (layouts of
+                                              commit ``dfd7aed``). The patched synthesis was proved
+                                              equal to the patched RTL in the same target's first run.
+   CI (``.ci/run``) at commit ``dfd7aed``     13 passed, 0 failed, in a fresh clone with an empty HOME,
+                                              the change's function checks among them
+   =========================================  ===========================================================
+
+The bench was written from the change's text by an engineer who did not write
+the RTL. Each new check was seen to fail on purpose: the bench on the model's
+rules broken one at a time and on seven faults planted in the RTL, the proof
+``eco1-held`` by its bad case.
 
 6. Not yet run
 ==============
 
-NOT_RUN
+These items of the change are open:
+
+* The whole sign-off runs of both layouts, with ``--record``, one at a time.
+  The sign-off command's equiv check, which proves the final netlist against
+  the patched synthesis with clock gates taken as enables, runs in them.
+* The proof of ``make eco1-equiv`` ended undecided and stands as a miss until
+  the whole sign-off's equiv check or a proof with a larger budget decides it.
+* The proof ``eco1-held`` and the proof against the patched RTL on revision B.
+* The project's own checks (floorplan, flow, SLVT, scan flush, reset, idle
+  power share) and ``make views`` read release 1.0's ``6_final`` files, so
+  they have not run on the layouts of the change, and the abstracts of the
+  change have not been compared.
+* The change takes margin that the release had. Revision B's sign-off setup
+  slack fell from +3.6 ps to +2.9 ps and its hold slack from +9.1 ps to
+  +6.7 ps; revision A's from +18.5 ps to +12.6 ps and from +9.0 ps to +5.2 ps.

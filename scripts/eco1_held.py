@@ -37,7 +37,7 @@ def held_value(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--plan')
-    parser.add_argument('--flip', help='ties this register to the other value, for the bad case')
+    parser.add_argument('--flip', help='ties the registers of this name to the other value, for the bad case')
     parser.add_argument('--blank', action='append', default=[])
     args = parser.parse_args()
     text = sys.stdin.read()
@@ -45,19 +45,20 @@ def main():
 
     if args.plan:
         registers = [entry['name'] for entry in json.load(open(args.plan))['registers']]
-        if args.flip and args.flip not in registers:
-            raise SystemExit(f'eco1_held: {args.flip} is not a new register')
+        if args.flip and not any(name.startswith(args.flip) for name in registers):
+            raise SystemExit(f'eco1_held: no new register starts with {args.flip}')
         for name in registers:
             escaped = '\\' + name + ' '
-            start = text.find(' ' + escaped)
-            if start < 0:
+            found = text.find(' ' + escaped)
+            if found < 0:
                 raise SystemExit(f'eco1_held: the netlist has no register {name}')
+            start = text.rfind('\n', 0, found) + 1
             end = text.index(';', start) + 1
             instance = text[start:end]
             output = re.search(r'\.QN\(([^()]*?)\s*\)', instance)
             if not output:
                 raise SystemExit(f'eco1_held: {name} drives no QN net')
-            value = held_value(name) ^ (name == args.flip)
+            value = held_value(name) ^ bool(args.flip and name.startswith(args.flip))
             ties.append((output.group(1).strip(), 1 - value))
             text = text[:start] + text[end:]
 

@@ -32,8 +32,11 @@ the figures of the table below, which come from runs A17 and B11
 is made as ECO 1 on the released layouts of both revisions: `make eco1` and
 `make eco1 REVISION=B` build it from committed files on top of `make final`,
 which still builds release 1.0. The figures measured so far on its layouts
-(commit `dfd7aed`) stand in runs/eco1.rst; no whole sign-off run has been
-made on them yet.
+(commit `2e8d530`) stand in runs/eco1.rst; no whole sign-off run has been
+made on them yet. The sign-off command's slack check, run alone, passes on
+both, with setup +12.6 ps and hold +5.2 ps on revision A and setup +2.9 ps
+and hold +6.7 ps on revision B, so the change takes 0.7 ps of revision B's
+setup margin.
 
 Run A17 is built by `make final` from commit `8a29d83`; the whole run
 `signoff run signoff/mistelbach_ni.toml -j 6 --record` on it printed
