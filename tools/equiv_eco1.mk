@@ -46,7 +46,7 @@ eco1-held: $(FLOW_DIR)/7_eco1.gds
 	$(call equiv_run,$(ECO1_HELD_DIR))
 
 eco1-held-bad: $(FLOW_DIR)/7_eco1.gds
-	! $(MAKE) --no-print-directory eco1-held ECO1_HELD_FLIP='u_tx_path.plane_enabled[2]$$_DFF_P_' ECO1_HELD_DIR=build/equiv_eco1_held_bad_$(REVISION)
+	! $(MAKE) --no-print-directory eco1-held ECO1_HELD_FLIP='u_tx_path.plane_enabled[2]' ECO1_HELD_DIR=build/equiv_eco1_held_bad_$(REVISION)
 	grep -qx different build/equiv_eco1_held_bad_$(REVISION)/outcome
 
 # Revision B's final netlist of the change against revision A's, as for
