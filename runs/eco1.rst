@@ -153,6 +153,7 @@ The following table gives the function checks and the proofs that ran.
    ``make eco1-held``, revision A             EQUIVALENT, strict, register by register: the final
                                               netlist with the mask held at 1111 equals release 1.0's,
                                               but for ``ahb_hrdata[7:4]``
+   ``make eco1-held REVISION=B``              EQUIVALENT, as for revision A
    ``make eco1-held-bad``, revision A         different, as it must be: one bit of the decision's copy
                                               of the mask tied low
    ``make eco1-b``                            EQUIVALENT: revision B's final netlist of the change
@@ -180,7 +181,7 @@ These items of the change are open:
   the patched synthesis with clock gates taken as enables, runs in them.
 * The proof of ``make eco1-equiv`` ended undecided and stands as a miss until
   the whole sign-off's equiv check or a proof with a larger budget decides it.
-* The proof ``eco1-held`` and the proof against the patched RTL on revision B.
+* The proof against the patched RTL on revision B.
 * The project's own checks (floorplan, flow, SLVT, scan flush, reset, idle
   power share) and ``make views`` read release 1.0's ``6_final`` files, so
   they have not run on the layouts of the change, and the abstracts of the
