@@ -80,10 +80,10 @@ layout as the flit header.
 
 The interface ignores ``st_header[19:8]``. The path table holds all 256
 destination numbers, so a store to a number from 144 on is sent like any other,
-and what the mesh does with it is outside this block. A marker carries the new epoch, and
-an acknowledgement carries the acknowledged epoch with its source set to the
-stop that sends it. Markers and acknowledgements carry no line, and their line,
-ECC, line address and store tag bits are zero.
+and what the mesh does with it is outside this block. A marker carries the new
+epoch, and an acknowledgement carries the acknowledged epoch with its source
+set to the stop that sends it. Markers and acknowledgements carry no line, and
+their line, ECC, line address and store tag bits are zero.
 
 3. Plane links
 ==============
@@ -164,8 +164,8 @@ read-only register is ignored. During ``hresetn`` every transfer is ignored.
                                              ``PLANE_EN`` value that the mesh domain uses
    ======== ================ ===== ========= ===================================================
 
-In release 1.0, bits 7:4 of ``CTRL`` and ``STATUS`` read 0 and ignore writes,
-and ``CTRL`` resets to 0x1.
+Bits outside the fields read 0 and ignore writes. In release 1.0, bits 7:4 of
+``CTRL`` and ``STATUS`` read 0 and ignore writes, and ``CTRL`` resets to 0x1.
 
 The RW registers, ``PLANE_EN`` included, reach the mesh domain as one snapshot
 under the toggle handshake, at most 16 hclk cycles after the write's data phase.
@@ -236,7 +236,9 @@ traffic stopped, software proceeds as follows:
    ===================================================== =========================================================
    Case                                                  Outcome
    ===================================================== =========================================================
-   entries for one slice on several planes               the slice takes one per cycle, planes in rotating order
+   entries for one slice on several planes               the slice takes one per cycle by the match priority
+                                                         (specification, section 2.2), so planes can get
+                                                         unequal shares
    two entries of one source on one plane                the older first
    a marker on the old plane and a next-epoch store on   the store is held until the marker has been decided,
    the new plane, in one cycle or in either order        whatever order the slice takes them in
@@ -247,7 +249,9 @@ traffic stopped, software proceeds as follows:
    markers of two sources of one slice during a drain    the second drain starts when the first ends
    a hold in one source and a release in another         both in their cycles; hold writes and release reads
                                                          never meet on one line
-   acknowledgements from several slices                  sent in any order, at most one per plane per cycle
+   acknowledgements from several slices                  sent in any order, at most one per plane per cycle,
+                                                         on any plane, which is free, not necessarily the
+                                                         marker's
    acknowledgement, marker and store for one plane       acknowledgement, then marker, then store
    an acknowledgement and the switching store of one     the acknowledgement is applied first, so it is an error
    destination in one cycle                              if no switch was pending, and the switch stands

@@ -39,8 +39,9 @@ A destination switches to another plane when all of the following hold in the
 cycle that its store is decided:
 
 * switching is enabled (``CTRL.SWITCH_EN``),
-* the destination has been idle for at least ``IDLE_GAP`` cycles, measured
-  from its last send with a 24-bit cycle stamp,
+* the cycle stamp of this decision less the stamp of the destination's last
+  send is at least ``IDLE_GAP`` (24-bit stamps), so ``IDLE_GAP`` 1 lets a store
+  decided in the next cycle switch,
 * the destination has no switch pending,
 * the plane with the most channel-0 credits (ties go to the current plane, then
   to the lowest index) is not the current plane, and has at least ``MARGIN``
@@ -54,11 +55,12 @@ joins the marker queue of the old plane, and the store leaves at once on the
 new plane. Idle times longer than 2\ :sup:`24` cycles wrap, which can only
 make a destination look busy and skip a switch.
 
-The cycle stamp is held at 0 during ``rst_n`` and counts up by one in every
-cycle after it, and every path table entry starts with stamp 0 (section 4).
-No destination therefore counts as idle in the first ``IDLE_GAP`` cycles after
-a mesh reset. A destination on a disabled plane switches in those cycles all
-the same, because its switch needs no idle gap.
+The cycle stamp is held at 0 during ``rst_n``, is 0 in the first cycle with
+``rst_n`` high and counts up by one in every cycle after it, and every path
+table entry starts with stamp 0 (section 4). No destination therefore counts as
+idle in the first ``IDLE_GAP`` cycles after a mesh reset. A destination on a
+disabled plane switches in those cycles all the same, because its switch needs
+no idle gap.
 
 While a switch is pending, at most ``QUOTA`` stores are sent to that
 destination. The next store waits in the decision stage, holding back the
@@ -92,18 +94,20 @@ leaves the plane.
 A flit is written into a free entry of its plane's buffer at the edge that ends
 the cycle in which it arrives. Its destination is compared with the stop number
 when the entry is matched, and no entry is matched before the first
-configuration snapshot after a mesh reset. Channel 0 has eight entries per plane and
-channel 1 four. Every store and marker of one source goes to slice ``source mod
-NUM_SLICES``, and within the slice the source has the tracker index ``source
-div NUM_SLICES``.
+configuration snapshot after a mesh reset. Channel 0 has eight entries per
+plane and channel 1 four. Every store and marker of one source goes to slice
+``source mod NUM_SLICES``, and within the slice the source has the tracker
+index ``source div NUM_SLICES``.
 
-Each cycle a one-pass match pairs slices with planes. Every slice requests, from
-every plane, the oldest entry for it. Each plane grants one requesting slice in
-rotating order, and each slice accepts one granting plane in rotating order. A
-slice may take any entry of a plane's buffer, not only the head, so a waiting
-entry blocks no other slice. Order is kept because a slice takes the entries
-of one source oldest first. A slice takes part in the match only when its
-admission rule (section 3.3) holds.
+Each cycle a one-pass match pairs slices with planes. Every slice requests,
+from every plane, the oldest entry for it. Each plane grants one requesting
+slice, and each slice accepts one granting plane, by a priority that moves on
+by one place in every cycle in which an entry requests, whatever was taken. It
+is not a round robin among the requesters, so planes feeding one slice can get
+unequal shares (3:1 with two planes). A slice may take any entry of a plane's
+buffer, not only the head, so a waiting entry blocks no other slice. Order is
+kept because a slice takes the entries of one source oldest first. A slice
+takes part in the match only when its admission rule (section 3.3) holds.
 
 With sources spread evenly in time over the slices, as in the workload, the
 four slices take four stores per cycle (384 GB/s). With sources drawn
@@ -160,9 +164,12 @@ protocol error and is written to the scratchpad with its error flag.
 2.4 Protocol errors
 -------------------
 
-Errors are counted in ``RX_ERRORS`` and ``ACK_ERRORS`` and never stop traffic.
-A store written with its error flag leaves at once, so its place among lines
-still held for its source is free.
+Errors never stop traffic. Each channel-0 row of the following table, a dropped
+marker included, adds one to ``RX_ERRORS`` and each channel-1 row one to
+``ACK_ERRORS``, for every flit, also for several in one cycle. The epoch and
+destination fields of an arriving acknowledgement are not checked. A store
+written with its error flag leaves at once, so its place among lines still held
+for its source is free.
 
 .. table:: Protocol errors
 
@@ -180,8 +187,8 @@ still held for its source is free.
    more                                               unchanged
    marker with an epoch other than the next           dropped, no acknowledgement
    marker while draining                              dropped, no acknowledgement
-   flit on channel 1 that is not an acknowledgement   dropped, counted in ``ACK_ERRORS``
-   acknowledgement for a destination with no switch   ignored, counted in ``ACK_ERRORS``
+   flit on channel 1 that is not an acknowledgement   dropped
+   acknowledgement for a destination with no switch   ignored
    pending
    ================================================== =========================================
 
@@ -332,9 +339,9 @@ The transmit pipeline has five stages, which the following table lists.
 
 The input register has no enable, so no clock gate depends on ``st_valid``,
 which arrives 330 ps after the clock. S1 reads the store from the input
-register when no older store waits in a slot, so a store leaves on its plane
-four cycles after it is taken. The stages point into the four store slots, so a
-stall moves no data.
+register when no older store waits in a slot, so a store presented with
+``st_ready`` high in cycle t is on ``pl<p>_tx`` in cycle t+4 unless it waits.
+The stages point into the four store slots, so a stall moves no data.
 
 Only the bank select, the bypass and the entry register of S2 follow the
 macro's read data, which come 240 ps after the clock with the derate. The idle
@@ -355,7 +362,9 @@ on. A store taken while ready is high is therefore never lost, and with stores
 taken every cycle and no stall, ready stays high. A store waits in S3 while its
 plane has no channel-0 credit, while the plane's output register is taken by an
 acknowledgement or a queued marker, or while its destination has used its
-quota. A queued marker holds back the stores of its plane until it has left. A
+quota. A queued marker holds back the stores of its plane. It frees its entry,
+and stops holding back those stores, for the decision of the cycle in which it
+is on ``pl<p>_tx``. A
 credit pulse on ``pl<p>_tx_credit`` lands in a register on the free clock and
 counts for a decision in the next cycle.
 
@@ -376,9 +385,8 @@ be best. With every bit of the mask clear the switch is blocked. A store whose
 current plane p is disabled, and whose destination has no switch pending,
 leaves in the first cycle in which all of the following hold:
 
-* p's marker queue, which has two entries, holds fewer than two markers,
-  because the switch needs room for its marker. A marker sent on
-  ``pl<p>_tx`` in cycle t frees its entry for cycle t+1.
+* p's marker queue, which has two entries, has an entry free for the
+  switch's marker.
 * An enabled plane has a channel-0 credit.
 * The best enabled plane sends no acknowledgement and has no queued marker.
 
@@ -474,7 +482,8 @@ must be held for at least four cycles of its clock.
                          disabled leaves it with its first store, and that store's
                          marker goes on the disabled plane.
    ``hresetn`` alone     Restores the register defaults and clears the hclk side of
-                         both handshakes. The clk side keeps its last snapshot and
+                         the configuration handshake and the status registers. The
+                         status return goes on. The clk side keeps its last snapshot and
                          traffic goes on, because it ignores the request toggle while
                          the synchronized reset level is low and realigns to the
                          toggle when the level rises. Status counters keep counting.
@@ -551,16 +560,16 @@ Every event that changes a register of a branch appears in its enable, and
 every unit on a branch asserts, at every edge, that no register of it would
 have changed while its enable was low. Registers written from a port in the
 cycle of the event sit on local gates enabled by that port or on the free
-clock. The plane buffer entries sit on gates enabled by ``pl<p>_rx_valid``.
-The store input register, the transmit credit registers and the scratchpad
-grant registers load every cycle on the free clock with no enable, because a
-local gate is clocked near the top of its branch, about 250 ps before its
-flops, while ``st_valid`` and ``pl<p>_tx_credit`` arrive 330 ps and 250 ps
-after the clock. The store slots take the store from the input register one
-cycle later, on the transmit branch behind leaf gates enabled from registers.
-The enable registers, the cycle stamp, the transmit credit counters, the idle
-window and the order queues of the plane buffers run on the free clock. Leaf gates below the
-branches are inferred by synthesis.
+clock. The plane buffer entries sit on gates enabled by ``pl<p>_rx_valid``. The
+store input register, the transmit credit registers and the scratchpad grant
+registers load every cycle on the free clock with no enable, because a local
+gate is clocked near the top of its branch, about 250 ps before its flops,
+while ``st_valid`` and ``pl<p>_tx_credit`` arrive 330 ps and 250 ps after the
+clock. The store slots take the store from the input register one cycle later,
+on the transmit branch behind leaf gates enabled from registers. The enable
+registers, the cycle stamp, the transmit credit counters, the idle window and
+the order queues of the plane buffers run on the free clock. Leaf gates below
+the branches are inferred by synthesis.
 
 7. Flowlet switch cost and margin
 =================================
