@@ -6,6 +6,7 @@
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/quota.mk
 -include checks/checks.mk
 
 .DEFAULT_GOAL := all
@@ -204,7 +205,7 @@ include tools/equiv_eco1.mk
 # Each step runs even when an earlier one fails, except where it needs the
 # earlier one's database; the last line counts them.
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS    := function eco1-function synth final check-floorplan early check-flow check-vt equiv check-cases final-b equiv-b check-cases-b
+CI_STEPS    := function eco1-function bench-quota eco1-quota synth final check-floorplan early check-flow check-vt equiv check-cases final-b equiv-b check-cases-b
 
 .PHONY: ci ci-function check-flow check-cases check-cases-b check-vt idle-power
 

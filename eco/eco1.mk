@@ -15,7 +15,7 @@ ECO1_LAYOUT := $(FLOW_DIR)
 ECO1_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ECO1_FILES  := $(addprefix $(ECO1_SRC)/,$(ECO1_RTL))
 
-.PHONY: eco1-source eco1-synth eco1-plan eco1 eco1-function
+.PHONY: eco1-source eco1-synth eco1-plan eco1 eco1-function eco1-quota
 
 # ============================================================================
 # Patched sources and their synthesis
@@ -51,6 +51,10 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_DIR)/synth.sha256 $(ECO1_SRC)/applied
 # the lock, the design and the bench with its 12 runs
 eco1-function: $(ECO1_SRC)/applied
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_function
+
+# The quota bench on the patched RTL
+eco1-quota: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory bench-quota QUOTA_DESIGN="$(ECO1_FILES) macros/fakeregfile_128x64.sv $(TB_CELLS)" QUOTA_DIR=$(ECO1_DIR)/quota
 
 # ============================================================================
 # Netlist change and the layout of each revision

@@ -127,7 +127,7 @@ diff -ruN a/rtl/mistelbach_ni.sv b/rtl/mistelbach_ni.sv
      .cfg_ready       (cfg_ready),
      .rx_error_count  (rx_error_count),
      .ack_error_count (ack_error_count),
-@@ -486,6 +488,7 @@
+@@ -488,6 +490,7 @@
      .cfg_switch_en   (cfg_switch_en),
      .cfg_stop_id     (cfg_stop_id),
      .cfg_idle_gap    (cfg_idle_gap),

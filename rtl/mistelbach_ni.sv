@@ -471,7 +471,9 @@ module mistelbach_ni
   logic [1:0]                   marker_epoch;
   logic                         tx_path_wake;
 
-  tx_path u_tx_path (
+  tx_path #(
+    .NUM_SLICES (NUM_SLICES)
+  ) u_tx_path (
     .clk             (clk),
     .rst_n           (rst_n),
     .branch_clk      (tx_clk),
