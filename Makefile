@@ -205,7 +205,7 @@ include tools/equiv_eco1.mk
 # Each step runs even when an earlier one fails, except where it needs the
 # earlier one's database; the last line counts them.
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS    := function eco1-function bench-quota eco1-quota synth final check-floorplan early check-flow check-vt equiv check-cases final-b equiv-b check-cases-b
+CI_STEPS    := function eco1-function bench-quota eco1-quota synth final check-floorplan early check-flow check-vt equiv check-cases final-b check-floorplan-b early-b check-flow-b equiv-b check-cases-b
 
 .PHONY: ci ci-function check-flow check-cases check-cases-b check-vt idle-power
 
@@ -216,7 +216,7 @@ ci:
 	    case $$step in \
 	        function) target=ci-function ;; \
 	        equiv)    target="equiv EQUIV_NETLIST=$(FLOW_DIR)/6_final.v" ;; \
-	        final-b)  target="final REVISION=B" ;; \
+	        final-b | check-floorplan-b | early-b | check-flow-b) target="$${step%-b} REVISION=B" ;; \
 	        *)        target=$$step ;; \
 	    esac; \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
