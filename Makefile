@@ -203,9 +203,11 @@ include tools/equiv_eco1.mk
 # ============================================================================
 
 # Each step runs even when an earlier one fails, except where it needs the
-# earlier one's database; the last line counts them.
+# earlier one's database; the last line counts them. Revision B's early
+# sign-off check (make early REVISION=B) took 871 s beside a whole sign-off
+# run and would take CI past its 30 minutes, so it runs outside CI.
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS    := function eco1-function bench-quota eco1-quota synth final check-floorplan early check-flow check-vt equiv check-cases final-b check-floorplan-b early-b check-flow-b equiv-b check-cases-b
+CI_STEPS    := function eco1-function bench-quota eco1-quota synth final check-floorplan early check-flow check-vt equiv check-cases final-b check-floorplan-b check-flow-b equiv-b check-cases-b
 
 .PHONY: ci ci-function check-flow check-cases check-cases-b check-vt idle-power
 
@@ -216,7 +218,7 @@ ci:
 	    case $$step in \
 	        function) target=ci-function ;; \
 	        equiv)    target="equiv EQUIV_NETLIST=$(FLOW_DIR)/6_final.v" ;; \
-	        final-b | check-floorplan-b | early-b | check-flow-b) target="$${step%-b} REVISION=B" ;; \
+	        final-b | check-floorplan-b | check-flow-b) target="$${step%-b} REVISION=B" ;; \
 	        *)        target=$$step ;; \
 	    esac; \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
