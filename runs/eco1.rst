@@ -171,17 +171,57 @@ the RTL. Each new check was seen to fail on purpose: the bench on the model's
 rules broken one at a time and on seven faults planted in the RTL, the proof
 ``eco1-held`` by its bad case.
 
-6. Not yet run
-==============
+6. Whole sign-off run of revision B
+===================================
+
+``signoff run signoff/mistelbach_ni_b_eco1.toml -j 6 --record`` ran on the
+layout rebuilt at commit ``9f897a5`` (``7_eco1.def`` md5
+``4cc53451c4ad845c9524daffb4b747b7``, as at commit ``2e8d530``). It was
+stopped after 104 minutes, once three checks had failed, so it recorded
+nothing. The lines of the checks that ended:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 336 s
+   PASS  bench        16 of 16 items passed, 360 s
+   PASS  frozen       7 of 7 items passed, 1011 s
+   PASS  lvs          7 of 7 items passed, 1654 s
+   FAIL  equiv        5 of 6 items passed, 1663 s
+         fail registers: 2782 of 40197 registers' next states differ from the synthesised netlist: g_tx_link[0].u_tx_link.queue_count[0], ...
+   FAIL  parasitics   0 of 3 items passed, 1971 s
+         fail SS: 56 of 143632 loaded nets have no or partial parasitics (unrouted or open?): _025484_, _025830_, _043601_, _043729_, clknet_leaf_0__043688_ and 51 more
+   PASS  slack        36 of 36 items passed, 1999 s
+   PASS  gatesim      24 of 24 items passed, 5045 s
+   PASS  routing      5 of 5 items passed, 5188 s
+   FAIL  rtl          5 of 6 items passed, 6221 s
+         fail registers: 2733 of 40197 registers' next states differ from the RTL: g_tx_link[0].u_tx_link.queue_count[0], ...
+
+Lock, size, structure, placement, grid, coverage, crossings, macros,
+electrical and corners passed too. Mutants, power, IR drop, DRC, the timing
+audit, levels, goals and faults did not run.
+
+Of the registers that the rtl check finds different, 2,717 lie in the
+transmit links (marker queue counts, destinations and epochs, reach
+counters), 69 in the transmit path and 3 in the receive slices. The check
+compares each register's next state with every register free, and
+``make eco1-held`` proves the change transparent with the mask held at 1111,
+so the differences need a state with the mask free. Whether a reachable
+state shows them has not been found yet. The nets without parasitics include
+the clock nets of the new snapshot and status hold registers (``_043601_``,
+``_043729_``) and a leaf of the mesh copy's gate (``clknet_leaf_0__043688_``),
+so the change's SPEF or routing leaves nets of the change out. Neither fault
+has been diagnosed further.
+
+7. Open
+=======
 
 These items of the change are open:
 
-* The whole sign-off runs of both layouts, with ``--record``, one at a time.
-  The sign-off command's equiv check, which proves the final netlist against
-  the patched synthesis with clock gates taken as enables, runs in them.
-* The proof of ``make eco1-equiv`` ended undecided and stands as a miss until
-  the whole sign-off's equiv check or a proof with a larger budget decides it.
-* The proof against the patched RTL on revision B.
+* The two faults of section 6, on revision B, and the same checks on
+  revision A, whose whole run has not been made.
+* ``make eco1-equiv`` (the final netlist against the patched RTL, registers
+  free) ended INCONCLUSIVE on revision A after about 3,000 s of its
+  5,400 s budget: no relation between the registers was found.
 * The project's own checks (floorplan, flow, SLVT, scan flush, reset, idle
   power share) and ``make views`` read release 1.0's ``6_final`` files, so
   they have not run on the layouts of the change, and the abstracts of the

@@ -31,12 +31,19 @@ the figures of the table below, which come from runs A17 and B11
 (`CTRL.PLANE_EN`, `STATUS.PLANE_MASK`), is in progress and not signed off. It
 is made as ECO 1 on the released layouts of both revisions: `make eco1` and
 `make eco1 REVISION=B` build it from committed files on top of `make final`,
-which still builds release 1.0. The figures measured so far on its layouts
-(commit `2e8d530`) stand in runs/eco1.rst; no whole sign-off run has been
-made on them yet. The sign-off command's slack check, run alone, passes on
+which still builds release 1.0. The figures measured on its layouts stand in
+runs/eco1.rst. The sign-off command's slack check, run alone, passes on
 both, with setup +12.6 ps and hold +5.2 ps on revision A and setup +2.9 ps
 and hold +6.7 ps on revision B, so the change takes 0.7 ps of revision B's
-setup margin.
+setup margin. A whole sign-off run on revision B's layout of the change
+(`signoff/mistelbach_ni_b_eco1.toml`, started at commit `9f897a5`) failed two
+checks, so release 1.1 has two open faults. Its equiv check found 2,782 of
+40,197 registers, in the transmit links and path, whose next states differ
+from the patched synthesis, and its parasitics check found 56 loaded nets
+with no or partial parasitics in the change's SPEF, the clock nets of new
+registers among them. Its design, bench, coverage, frozen, slack,
+gate simulation, LVS and routing checks passed, and it was stopped after
+104 minutes, before its timing audit (runs/eco1.rst, section 6).
 
 Run A17 is built by `make final` from commit `8a29d83`; the whole run
 `signoff run signoff/mistelbach_ni.toml -j 6 --record` on it printed
@@ -101,14 +108,19 @@ runs of both revisions, the hand-off views of both revisions
 (`make views`), revision B's equivalence proof against revision A and the
 pin comparison of the two released abstracts: release 1.0.
 
-Open for release 1.1: the whole sign-off runs of both layouts of ECO 1, the
-project's own checks and the hand-off views on those layouts (the targets
-still read release 1.0's `6_final` files), and the pin comparison of their
-abstracts. Closed for release 1.1: the specification and interface text with
-a review of its cases, the RTL and testbench patch (12 bench runs pass in the
-sign-off command's bench check, coverage and mutants on the patched RTL), the
-ECO stage of both revisions and the checks and proofs that runs/eco1.rst
-lists with their results.
+Open for release 1.1: two faults that the whole sign-off run on revision B's
+layout of the change found (its equiv and rtl checks find registers of the
+transmit links and path whose next states differ, and its parasitics check
+finds 56 nets of the change without full parasitics), the whole run on
+revision A's layout, the proof of the change's final netlist against the
+patched RTL (`make eco1-equiv` ended inconclusive), the project's own checks
+and the hand-off views on those layouts (the targets still read release
+1.0's `6_final` files), and the pin comparison of their abstracts. Closed for
+release 1.1: the specification and interface text with a review of its
+cases, the RTL and testbench patch (12 bench runs pass in the sign-off
+command's bench check, coverage and mutants on the patched RTL), the ECO
+stage of both revisions and the checks and proofs that runs/eco1.rst lists
+with their results.
 
 Open, as weaknesses with their figures: revision B's port registers,
 31.3 ps from the mean clock arrival at FF, 2.0 ps inside the bound of
@@ -128,7 +140,14 @@ to B11.
 
 The gate-level runs found a design fault after the RTL freeze: from a random
 start, a branch clock gate could miss the first edge of mesh reset. The RTL
-was changed for it (commit `64cb34a`, doc/design_review.rst); the RTL is
+was changed for it (commit `64cb34a`, doc/design_review.rst). After both
+releases' layouts were made, the transmit path was found to leave
+`NUM_SLICES` at its default of 4, so a build of two or three slices sent more
+stores during a pending switch than its receivers hold. The top now passes
+the parameter (commit `fcc545b`, runs/quota_fix.rst). At `NUM_SLICES` 4
+synthesis gives the released netlist byte for byte, with and without the
+release 1.1 patch, and `make final`, `make final REVISION=B` and `make eco1`
+of both revisions rebuilt every layout with its released DEF. The RTL is
 otherwise frozen at commit `d0710ae`.
 
 The design is one level, so no flat timing across levels is needed.
@@ -139,18 +158,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the function checks of the sign-off command, synthesis and the layout
+It runs the function checks of the sign-off command, the quota testbench at
+two, three and four slices (`make bench-quota`), synthesis and the layout
 flow at full size to the final database, the floorplan and flow checks, the
 early sign-off check, the equivalence proof of the final netlist and the bad
-cases of the project's own checks, then revision B's layout from revision
-A's final netlist, B's proof against A register by register and that
-proof's bad case, and ends with a count of passed and failed steps. Its
-second step runs the lock, design and bench checks of the release 1.1 change
-on the patched RTL (`make eco1-function`). The layout of the change, its
+cases of the project's own checks. It then builds revision B's layout from
+revision A's final netlist, runs B's floorplan and flow checks, B's proof
+against A register by register and that proof's bad case, and ends with a
+count of passed and failed steps. The function checks and the quota
+testbench also run on the patched RTL of release 1.1 (`make eco1-function`,
+`make eco1-quota`). Revision B's early sign-off check (`make early
+REVISION=B`, 871 s beside a whole sign-off run) would take CI past its 30
+minutes and runs outside it. So do the layout of the release 1.1 change, its
 proofs (`make eco1-equiv`, `eco1-held`, `eco1-held-bad`, `eco1-b`) and its
-sign-off do not fit CI's 30 minutes and run outside it. `make signoff` (outside CI) runs the whole sign-off and, 90
-minutes in, beside its timing audit, the project's own checks, and `make model` runs the protocol models (Debian
-package rumur).
+sign-off. `make signoff` (outside CI) runs the whole sign-off and, 90 minutes
+in, beside its timing audit, the project's own checks, and `make model` runs
+the protocol models (Debian package rumur).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools that
