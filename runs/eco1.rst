@@ -221,7 +221,10 @@ These items of the change are open:
   revision A, whose whole run has not been made.
 * ``make eco1-equiv`` (the final netlist against the patched RTL, registers
   free) ended INCONCLUSIVE on revision A after about 3,000 s of its
-  5,400 s budget: no relation between the registers was found.
+  5,400 s budget: no relation between the registers was found. A second
+  attempt with both resets held for four cycles (``reset``,
+  ``reset_cycles: 4``, eight threads) ended INCONCLUSIVE at 4,182 s, because
+  the reset leaves registers unset. Neither attempt is a tracked target.
 * The project's own checks (floorplan, flow, SLVT, scan flush, reset, idle
   power share) and ``make views`` read release 1.0's ``6_final`` files, so
   they have not run on the layouts of the change, and the abstracts of the

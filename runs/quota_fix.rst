@@ -120,3 +120,14 @@ lock,design,bench,coverage,mutants``) passed: lock, design 14 of 14, bench 14
 of 14, coverage and mutants, in 8 min 51 s. The same checks on the fixed
 patched RTL of release 1.1 (``signoff/mistelbach_ni_eco1.toml``) passed:
 lock, design 14 of 14, bench 16 of 16, coverage and mutants, in 8 min 5 s.
+
+5. Continuous integration
+=========================
+
+CI now runs the quota bench on both RTLs and revision B's floorplan and flow
+checks after its layout. ``make early REVISION=B`` took 871 s beside a whole
+sign-off run, which would take CI past its 30 minutes, so it runs outside
+CI. ``.ci/run`` in a fresh clone of commit ``bf9126d``, with an empty HOME,
+printed ``17 passed, 0 failed`` in 54 minutes, while an equivalence proof
+and the sign-off function checks ran beside it. The commits after it change
+documents only.
